@@ -370,7 +370,9 @@ assumes a count.
 
 The block sends a forward flit to slice ``s`` only while it holds a credit
 of that slice. Each pulse on ``slc<s>_fwd_credit`` returns one credit. A slice
-may hand out at most 15 credits. Full rate to one slice needs at least 8.
+may hand out at most 15 credits. The block's own part of the credit loop is
+4 cycles, so a slice that returns a credit ``k`` cycles after the flit
+arrives needs at least ``k + 4`` credits for full rate (8 for ``k`` = 4).
 
 The block hands slice ``s`` exactly ``RSP_DEPTH`` = 4 initial response credits
 on ``slc<s>_rsp_credit``, and then one credit for every response that leaves
@@ -411,7 +413,10 @@ against the specification's limit of 4 each way.
 5 Registers
 ===========
 
-The register file is reached over APB3. Addresses are byte addresses of
+The register file is reached over APB3. An access ends 5 ``pclk`` cycles
+after its setup phase starts, and never later than 8 cycles while the core
+domain is out of reset. ``apb_pready`` is high for one cycle, in the access
+phase that ends the transfer. Addresses are byte addresses of
 32-bit registers. Bits not listed read as 0 and are ignored on write. An
 access to an address not listed ends with ``apb_pslverr`` high; a read
 then returns 0 and a write changes nothing.
@@ -496,13 +501,19 @@ and slice channel are reset together. A reset of ``rst_n`` alone clears every
 queue, buffer, table, credit count and the ring, and discards every command,
 write and response in the block. While it acts, every ``core<t>_*_ready`` is
 low, ``core<t>_ref_valid`` and every ``slc<s>_fwd_valid`` are low, and no credit
-is returned. An APB access during it ends within 3 ``pclk`` cycles with
-``apb_pslverr`` high, and changes nothing. The register file is reset too,
+is returned. An APB access whose setup phase starts 4 or more ``pclk`` cycles
+after ``rst_n`` falls ends in its 3rd ``pclk`` cycle with ``apb_pslverr`` high
+and ``apb_prdata`` 0, and changes nothing. An access already open when
+``rst_n`` falls ends within 8 ``pclk`` cycles of its start, either normally or
+with ``apb_pslverr``, and nothing that it wrote survives the reset. An access
+whose setup phase starts within 4 ``pclk`` cycles after ``rst_n`` rises may
+still be refused in the same way. The register file is reset too,
 so ``CTRL`` returns to its reset value and the base tables to 0.
 
 A reset of ``presetn`` alone resets the APB slave. An access in progress is
-dropped on the APB side. If it had already reached the core domain, that
-access completes there, once. The block accepts a new access once the APB
+dropped on the APB side, and ``apb_pready`` is not raised for it. If its
+request had already been raised, the core domain acts on it exactly once.
+Otherwise it never reaches the core domain. The block accepts a new access once the APB
 side has seen the core domain finish the old one.
 
 After ``rst_n`` ends, the block's core ports accept transfers from the 8th
