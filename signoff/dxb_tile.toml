@@ -1,0 +1,49 @@
+# ============================================================================
+# dxb_tile.toml : sign-off configuration of the port tile
+# ============================================================================
+
+include = "signoff/dxb_tile.limits.toml"
+design  = "designs/dxb_tile.json"
+
+[files]
+synth = "build/dxb_tile/1_synth.v"
+odb   = "build/dxb_tile/6_final.odb"
+gds   = "build/dxb_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dxb_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dxb_tile/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after floorplan"
+
+# ----------------------------------------------------------------------------
+# Bench figures
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_xbar_fwd_cycles"
+max    = 4
+
+[[goal]]
+figure = "bench_xbar_rsp_cycles"
+max    = 4
+
+[[goal]]
+figure = "bench_ring_hop_cycles"
+max    = 1

@@ -1,0 +1,80 @@
+# ============================================================================
+# dxb_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/dxb_top.limits.toml"
+design  = "designs/dxb_top.json"
+patience = 4
+
+[files]
+synth = "build/dxb_top/1_synth.v"
+odb   = "build/dxb_top/6_final.odb"
+gds   = "build/dxb_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dxb_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dxb_top/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened port tile
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "dxb_tile"
+lef  = "build/dxb_tile/dxb_tile.lef"
+gds  = "build/dxb_tile/6_final.gds"
+lib  = { slow = "build/dxb_tile/dxb_tile_SS.lib", typical = "build/dxb_tile/dxb_tile_TT.lib", fast = "build/dxb_tile/dxb_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack", "u_regs.core_up"]
+reason = "four-phase request and acknowledge of the APB bridge, and the core domain's ready state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata", "u_regs.ack_rdata", "u_regs.ack_err"]
+reason = "held stable while the request or acknowledge that qualifies them is open"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after floorplan"
+
+# ----------------------------------------------------------------------------
+# Bench figures
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_xbar_fwd_cycles"
+max    = 4
+
+[[goal]]
+figure = "bench_xbar_rsp_cycles"
+max    = 4
+
+[[goal]]
+figure = "bench_ring_hop_cycles"
+max    = 1
