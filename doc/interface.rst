@@ -107,7 +107,9 @@ and no output depends combinationally on any input.
 =========
 
 Bit 0 is the least significant bit in every table. Fields marked "reserved"
-are ignored on input and are driven to 0 on output.
+must be driven as 0 and are ignored where the block reads them. The block
+passes a write flit's bits to the slice unchanged apart from its source and
+epoch fields.
 
 3.1 Fetch command
 -----------------
@@ -313,7 +315,8 @@ it closed has been acknowledged. Later writes therefore never delay it. The
 tile holds one row-done message at a time: ``core<t>_done_ready`` is low from
 the cycle after a row-done is accepted until the message has entered the
 ring. The tile stops accepting write address flits while 63 bursts of the
-current epoch are outstanding.
+current epoch are outstanding. The data flits of a burst whose address flit
+was accepted are always accepted.
 
 Flits from one tile to one slice reach the slice in the order in which the
 tile sends them. A tile may send read flits to a slice between the flits of a
@@ -328,12 +331,14 @@ itself waits for its own row-done like any other reader.
 The ring connects the tiles in the order 0, 2, 4, 6, 7, 5, 3, 1 and back to
 0. Each tile has one ring slot register, which drives ``ring_out``. A message
 (source, picture id, row) moves one tile per cycle. A tile inserts its held
-row-done message into its slot when the incoming slot is empty or carries
-the tile's own earlier message, which it removes in that cycle. A tile thus
+row-done message into its slot when its own earlier message is off the ring
+and the incoming slot is empty, or when the incoming slot carries the tile's
+own earlier message, which it removes in that cycle. A tile thus
 has at most one message on the ring, and a message visits every other tile
 once before its source removes it.
 
 Each tile's watermark table has 16 entries of a valid bit and a 12-bit row.
+A clear and a write of one entry in the same cycle leave it written.
 The source writes the message's row into its own entry when it inserts the
 message. Every other tile writes it in the cycle in which the message arrives
 at its ``ring_in``, so a tile at ring distance ``d`` from the source writes
@@ -357,6 +362,8 @@ The clear is refused, with ``apb_pslverr`` high and no entry changed, while
 any tile holds a row-done message for that id, either waiting at its
 row-done port or travelling on the ring. A row-done accepted at a core port
 at least 4 cycles before the clear reaches the register file is always seen.
+A command that was already ready may still be issued in the cycle after a
+clear takes effect.
 Commands that wait on a cleared id stay in the queue until the new picture's
 first row-done makes the entry valid again.
 
@@ -453,10 +460,12 @@ slot of the named tile's base table. The entry is in use from the 8th cycle
 after the write completes on APB. ``BASE_WRITE`` and ``WM_CLEAR`` read as 0.
 
 While ``cg_open`` is set, the payload bits of every buffered flit, response,
-write and reference word are not kept: reference data and write data then
-carry arbitrary values. Kinds, sources, destinations, tags, epochs, valid
-bits, pointers and credits keep their function, so traffic runs at full rate
-with correct ordering and flow control. Data are correct again for
+write and reference word are not kept: reference data, write data, byte
+enables and line addresses then carry arbitrary values. Kinds, sources,
+destinations, tags, epochs, the ``first_word`` and ``count_m1`` fields of write
+address flits, valid bits, pointers and credits keep their function, so
+traffic runs at full rate with correct ordering, burst framing and flow
+control. Data are correct again for
 transfers that enter the block after ``cg_open`` is cleared.
 
 6 Clocks, resets and modes
@@ -516,7 +525,9 @@ request had already been raised, the core domain acts on it exactly once.
 Otherwise it never reaches the core domain. The block accepts a new access once the APB
 side has seen the core domain finish the old one.
 
-After ``rst_n`` ends, the block's core ports accept transfers from the 8th
+The synchronized reset reaches the tiles 4 cycles after ``rst_n`` falls. A
+transfer accepted before then is discarded with the rest of the block's
+state. After ``rst_n`` ends, the block's core ports accept transfers from the 8th
 cycle on at the latest, and the credits of section 4.6 follow after ``CREDIT_WAIT``. An
 APB access in the first ``pclk`` cycle after ``presetn`` ends is served
 normally.
