@@ -135,7 +135,10 @@ Bits     Field       Meaning
 
 A core sends a row-done message when the rows of a picture up to and
 including ``row`` have been written and the writes have been handed to the
-write port.
+write port. A row-done may be presented in the same cycle as the last
+address flit of its rows is accepted, but not while such an address flit
+still waits for ``core<t>_wr_ready``. Each picture is written by exactly one
+core.
 
 =======  ==========  ======================================================
 Bits     Field       Meaning
@@ -352,7 +355,8 @@ in increasing row order.
 A picture id is reused in three steps, in this order:
 
 1. Software retires the id once every core that writes the picture has had
-   its last row-done for it accepted.
+   its last row-done for it accepted, and every fetch command that names
+   the id has returned its last word.
 2. Software writes the id to ``WM_CLEAR``. The watermark entry is cleared in
    every tile.
 3. Software writes the base table entries that name the id for the new
