@@ -59,9 +59,9 @@ of 24 entries.
 Module         Function                                     Storage (entries x bits)
 =============  ===========================================  ========================
 dxb_agen       base table, block walk, slice and line       16 x 63 table, 3 stages
-dxb_fq         fetch queue, wake-up compare, select         16 x 59
+dxb_fq         fetch queue, wake-up compare, select         16 x 70
 dxb_ring       ring stop, watermark table, row-done hold    16 x 13 table, 20-bit slot
-dxb_wbuf       write buffer, epochs, acknowledgement count  8 x 80
+dxb_wbuf       write buffer, epochs, acknowledgement count  8 x 75
 dxb_rob        reorder buffer, in-order return              ``ROB_DEPTH`` x 72
 dxb_tile       edge registers, forward select, credits      --
 dxb_xbar_fwd   forward crossbar                             8 x 4 x 83 input, 16 x 3 x 83 relay
@@ -268,3 +268,38 @@ sum      bumps to the tile's cells            2.4%       3.0%        16.8 mV
 
 The tile's clock tree spreads its buffers over the tile rather than at its
 centre, where current would add to the grid's weakest point.
+
+8 Ordering protocol
+===================
+
+The write acknowledgement, row-done, ring and watermark rules are the
+block's ordering protocol. They were checked in two Murphi models before
+their RTL was integrated (``make model``, outside CI). The message model
+follows two ports, two slices and two picture ids through writes, row-dones,
+fetch releases, id reuse and a core reset. The pipeline model runs three
+ring stops and a two-entry fetch queue cycle by cycle. Both pass with the
+rules of the interface specification, and each of ten broken rules is
+caught. What the models leave out is listed with them.
+
+The models settled the rules listed below, which the interface
+specification now states.
+
+======================================  ====================================================
+Case                                    Rule
+======================================  ====================================================
+second row-done while the first is      a stop inserts into an empty slot only when its own
+on the ring                             message is off the ring
+clear of an id with a ready fetch       software retires an id only after every command
+not yet issued                          naming it has returned its last word
+clear while a row-done waits for its    refused, because ``done_hold`` covers the message
+acknowledgement                         from acceptance until its source removes it
+row-done and address flit in one        the flit belongs to the closed epoch, so the
+cycle                                   row-done waits for its acknowledgement
+two writers of one picture              not allowed, because the ring does not order two
+                                        sources and a table could go backwards
+core reset                              every id is free and every watermark invalid
+                                        afterwards, and credits are handed out again
+======================================  ====================================================
+
+Each counterexample that a broken rule produced is a directed case of the
+testbench's ``+test=reuse``, ``+test=ring`` or ``+test=resets`` runs.
