@@ -1,0 +1,53 @@
+// ============================================================================
+// dxb_xbar_port.v : forward port register at a slice column
+// ============================================================================
+
+module dxb_xbar_port #(
+  parameter WIDTH = 80
+) (
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire             scan_en,
+  input  wire             cg_open,
+
+  input  wire             in_valid,
+  input  wire [WIDTH-1:0] in_data,
+  output reg              out_valid,
+  output reg  [WIDTH-1:0] out_data,
+
+  input  wire             slice_credit,
+  output reg              credit
+);
+
+  wire data_clk;
+
+  // ---------------------------------------------------------------------------
+  // Flit register
+  // ---------------------------------------------------------------------------
+
+  dxb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_valid | cg_open),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    out_data <= in_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Valid and credit registers
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      credit    <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+      credit    <= slice_credit;
+    end
+  end
+
+endmodule
