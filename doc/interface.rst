@@ -465,7 +465,7 @@ after the write completes on APB. ``BASE_WRITE`` and ``WM_CLEAR`` read as 0.
 
 While ``cg_open`` is set, the payload bits of every buffered flit, response,
 write and reference word are not kept: reference data, write data, byte
-enables and line addresses then carry arbitrary values. Kinds, sources,
+enables, line addresses and reserved bits then carry arbitrary values. Kinds, sources,
 destinations, tags, epochs, the ``first_word`` and ``count_m1`` fields of write
 address flits, valid bits, pointers and credits keep their function, so
 traffic runs at full rate with correct ordering, burst framing and flow

@@ -30,11 +30,11 @@ module dxb_wbuf (
   output wire [2:0]  flit_dest
 );
 
-  // Kept bits of a flit. The control part holds the kind, the epoch and
-  // bits 69:64, which carry first_word and count_m1 of an address flit.
-  // Those stay valid under cg_open so that a slice still frames each burst
-  // correctly. The payload part holds bits 71:70 and 63:0.
-  localparam CTL_W     = 9;
+  // Kept bits of a flit. The control part holds the kind, the epoch, bits
+  // 69:64 (first_word and count_m1 of an address flit) and the burst's
+  // slice. Those stay valid under cg_open, so a slice still receives and
+  // frames each burst. The payload part holds bits 71:70 and 63:0.
+  localparam CTL_W     = 12;
   localparam PAYLOAD_W = 66;
 
   genvar e;
@@ -111,6 +111,27 @@ module dxb_wbuf (
   assign core_wr_ready = wr_ready_q;
 
   // --------------------------------------------------------------------------
+  // Burst destination
+  // --------------------------------------------------------------------------
+
+  // The slice is hashed from the address flit's line at the port and held
+  // for the data flits of its burst.
+  reg  [2:0] port_dest;
+  wire [2:0] address_slice;
+  wire [2:0] accept_dest;
+
+  assign address_slice = core_wr_data[2:0] ^ core_wr_data[5:3] ^ core_wr_data[8:6];
+  assign accept_dest   = accept_addr ? address_slice : port_dest;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_dest <= 3'd0;
+    end else if (accept_addr) begin
+      port_dest <= address_slice;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Edge register
   // --------------------------------------------------------------------------
 
@@ -130,7 +151,7 @@ module dxb_wbuf (
     .clk         (clk),
     .enable      (accept),
     .test_enable (scan_en),
-    .d           ({core_wr_data[79:78], epoch_q, core_wr_data[69:64]}),
+    .d           ({core_wr_data[79:78], epoch_q, core_wr_data[69:64], accept_dest}),
     .q           (edge_ctl)
   );
 
@@ -194,33 +215,20 @@ module dxb_wbuf (
   endgenerate
 
   // --------------------------------------------------------------------------
-  // Head flit and burst destination
+  // Head flit
   // --------------------------------------------------------------------------
 
-  // The slice is hashed from the address flit as it leaves, and held for
-  // the data flits of its burst.
-  reg  [2:0]           burst_dest;
   wire [CTL_W-1:0]     head_ctl;
   wire [PAYLOAD_W-1:0] head_payload;
   wire                 head_address;
-  wire [2:0]           head_slice;
 
   assign head_ctl     = entry_ctl[head*CTL_W +: CTL_W];
   assign head_payload = entry_payload[head*PAYLOAD_W +: PAYLOAD_W];
-  assign head_address = (head_ctl[8:7] == 2'd1);
-  assign head_slice   = head_payload[2:0] ^ head_payload[5:3] ^ head_payload[8:6];
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      burst_dest <= 3'd0;
-    end else if (flit_grant & head_address) begin
-      burst_dest <= head_slice;
-    end
-  end
+  assign head_address = (head_ctl[11:10] == 2'd1);
 
   assign flit_valid = (stored != 4'd0);
-  assign flit_dest  = head_address ? head_slice : burst_dest;
-  assign flit_data  = {head_ctl[8:7], port_id, head_address & head_ctl[6], 2'b00,
-                       head_payload[65:64], head_ctl[5:0], head_payload[63:0]};
+  assign flit_dest  = head_ctl[2:0];
+  assign flit_data  = {head_ctl[11:10], port_id, head_address & head_ctl[9], 2'b00,
+                       head_payload[65:64], head_ctl[8:3], head_payload[63:0]};
 
 endmodule

@@ -22,8 +22,8 @@ module dxb_xbar_fwd #(
 );
 
   localparam FLIT_WIDTH = 80;
-  localparam CTRL_WIDTH = 10;
-  localparam DATA_WIDTH = 70;
+  localparam CTRL_WIDTH = 16;
+  localparam DATA_WIDTH = 64;
 
   wire [7:0]              west_valid;
   wire [15:0]             west_dest;
@@ -46,8 +46,9 @@ module dxb_xbar_fwd #(
   // Input buffers at the tile columns
   // ---------------------------------------------------------------------------
 
-  // Flit bits 79:70 (kind, source and tag or epoch) travel as the header,
-  // which keeps its value while cg_open is set.
+  // Flit bits 79:64 (kind, source, tag or epoch, and a write's first word
+  // and count) travel as the header, which keeps its value while cg_open is
+  // set.
   dxb_xbar_inbuf #(
     .CTRL_WIDTH   (CTRL_WIDTH),
     .DATA_WIDTH   (DATA_WIDTH),
@@ -62,18 +63,18 @@ module dxb_xbar_fwd #(
     .cg_open     (cg_open),
     .in_valid    (in_valid[0]),
     .in_dest     (in_dest[2:0]),
-    .in_ctrl     (in_flit[79:70]),
-    .in_data     (in_flit[69:0]),
+    .in_ctrl     (in_flit[79:64]),
+    .in_data     (in_flit[63:0]),
     .in_credit   (in_credit[1:0]),
     .west_valid  (west_valid[0]),
     .west_dest   (west_dest[1:0]),
-    .west_ctrl   (west_ctrl[9:0]),
-    .west_data   (west_data[69:0]),
+    .west_ctrl   (west_ctrl[15:0]),
+    .west_data   (west_data[63:0]),
     .west_credit (west_credit[0]),
     .east_valid  (east_valid[0]),
     .east_dest   (east_dest[1:0]),
-    .east_ctrl   (east_ctrl[9:0]),
-    .east_data   (east_data[69:0]),
+    .east_ctrl   (east_ctrl[15:0]),
+    .east_data   (east_data[63:0]),
     .east_credit (east_credit[0])
   );
 
@@ -91,18 +92,18 @@ module dxb_xbar_fwd #(
     .cg_open     (cg_open),
     .in_valid    (in_valid[1]),
     .in_dest     (in_dest[5:3]),
-    .in_ctrl     (in_flit[159:150]),
-    .in_data     (in_flit[149:80]),
+    .in_ctrl     (in_flit[159:144]),
+    .in_data     (in_flit[143:80]),
     .in_credit   (in_credit[3:2]),
     .west_valid  (west_valid[1]),
     .west_dest   (west_dest[3:2]),
-    .west_ctrl   (west_ctrl[19:10]),
-    .west_data   (west_data[139:70]),
+    .west_ctrl   (west_ctrl[31:16]),
+    .west_data   (west_data[127:64]),
     .west_credit (west_credit[1]),
     .east_valid  (east_valid[1]),
     .east_dest   (east_dest[3:2]),
-    .east_ctrl   (east_ctrl[19:10]),
-    .east_data   (east_data[139:70]),
+    .east_ctrl   (east_ctrl[31:16]),
+    .east_data   (east_data[127:64]),
     .east_credit (east_credit[1])
   );
 
@@ -120,18 +121,18 @@ module dxb_xbar_fwd #(
     .cg_open     (cg_open),
     .in_valid    (in_valid[2]),
     .in_dest     (in_dest[8:6]),
-    .in_ctrl     (in_flit[239:230]),
-    .in_data     (in_flit[229:160]),
+    .in_ctrl     (in_flit[239:224]),
+    .in_data     (in_flit[223:160]),
     .in_credit   (in_credit[5:4]),
     .west_valid  (west_valid[2]),
     .west_dest   (west_dest[5:4]),
-    .west_ctrl   (west_ctrl[29:20]),
-    .west_data   (west_data[209:140]),
+    .west_ctrl   (west_ctrl[47:32]),
+    .west_data   (west_data[191:128]),
     .west_credit (west_credit[2]),
     .east_valid  (east_valid[2]),
     .east_dest   (east_dest[5:4]),
-    .east_ctrl   (east_ctrl[29:20]),
-    .east_data   (east_data[209:140]),
+    .east_ctrl   (east_ctrl[47:32]),
+    .east_data   (east_data[191:128]),
     .east_credit (east_credit[2])
   );
 
@@ -149,18 +150,18 @@ module dxb_xbar_fwd #(
     .cg_open     (cg_open),
     .in_valid    (in_valid[3]),
     .in_dest     (in_dest[11:9]),
-    .in_ctrl     (in_flit[319:310]),
-    .in_data     (in_flit[309:240]),
+    .in_ctrl     (in_flit[319:304]),
+    .in_data     (in_flit[303:240]),
     .in_credit   (in_credit[7:6]),
     .west_valid  (west_valid[3]),
     .west_dest   (west_dest[7:6]),
-    .west_ctrl   (west_ctrl[39:30]),
-    .west_data   (west_data[279:210]),
+    .west_ctrl   (west_ctrl[63:48]),
+    .west_data   (west_data[255:192]),
     .west_credit (west_credit[3]),
     .east_valid  (east_valid[3]),
     .east_dest   (east_dest[7:6]),
-    .east_ctrl   (east_ctrl[39:30]),
-    .east_data   (east_data[279:210]),
+    .east_ctrl   (east_ctrl[63:48]),
+    .east_data   (east_data[255:192]),
     .east_credit (east_credit[3])
   );
 
@@ -178,18 +179,18 @@ module dxb_xbar_fwd #(
     .cg_open     (cg_open),
     .in_valid    (in_valid[4]),
     .in_dest     (in_dest[14:12]),
-    .in_ctrl     (in_flit[399:390]),
-    .in_data     (in_flit[389:320]),
+    .in_ctrl     (in_flit[399:384]),
+    .in_data     (in_flit[383:320]),
     .in_credit   (in_credit[9:8]),
     .west_valid  (west_valid[4]),
     .west_dest   (west_dest[9:8]),
-    .west_ctrl   (west_ctrl[49:40]),
-    .west_data   (west_data[349:280]),
+    .west_ctrl   (west_ctrl[79:64]),
+    .west_data   (west_data[319:256]),
     .west_credit (west_credit[4]),
     .east_valid  (east_valid[4]),
     .east_dest   (east_dest[9:8]),
-    .east_ctrl   (east_ctrl[49:40]),
-    .east_data   (east_data[349:280]),
+    .east_ctrl   (east_ctrl[79:64]),
+    .east_data   (east_data[319:256]),
     .east_credit (east_credit[4])
   );
 
@@ -207,18 +208,18 @@ module dxb_xbar_fwd #(
     .cg_open     (cg_open),
     .in_valid    (in_valid[5]),
     .in_dest     (in_dest[17:15]),
-    .in_ctrl     (in_flit[479:470]),
-    .in_data     (in_flit[469:400]),
+    .in_ctrl     (in_flit[479:464]),
+    .in_data     (in_flit[463:400]),
     .in_credit   (in_credit[11:10]),
     .west_valid  (west_valid[5]),
     .west_dest   (west_dest[11:10]),
-    .west_ctrl   (west_ctrl[59:50]),
-    .west_data   (west_data[419:350]),
+    .west_ctrl   (west_ctrl[95:80]),
+    .west_data   (west_data[383:320]),
     .west_credit (west_credit[5]),
     .east_valid  (east_valid[5]),
     .east_dest   (east_dest[11:10]),
-    .east_ctrl   (east_ctrl[59:50]),
-    .east_data   (east_data[419:350]),
+    .east_ctrl   (east_ctrl[95:80]),
+    .east_data   (east_data[383:320]),
     .east_credit (east_credit[5])
   );
 
@@ -236,18 +237,18 @@ module dxb_xbar_fwd #(
     .cg_open     (cg_open),
     .in_valid    (in_valid[6]),
     .in_dest     (in_dest[20:18]),
-    .in_ctrl     (in_flit[559:550]),
-    .in_data     (in_flit[549:480]),
+    .in_ctrl     (in_flit[559:544]),
+    .in_data     (in_flit[543:480]),
     .in_credit   (in_credit[13:12]),
     .west_valid  (west_valid[6]),
     .west_dest   (west_dest[13:12]),
-    .west_ctrl   (west_ctrl[69:60]),
-    .west_data   (west_data[489:420]),
+    .west_ctrl   (west_ctrl[111:96]),
+    .west_data   (west_data[447:384]),
     .west_credit (west_credit[6]),
     .east_valid  (east_valid[6]),
     .east_dest   (east_dest[13:12]),
-    .east_ctrl   (east_ctrl[69:60]),
-    .east_data   (east_data[489:420]),
+    .east_ctrl   (east_ctrl[111:96]),
+    .east_data   (east_data[447:384]),
     .east_credit (east_credit[6])
   );
 
@@ -265,18 +266,18 @@ module dxb_xbar_fwd #(
     .cg_open     (cg_open),
     .in_valid    (in_valid[7]),
     .in_dest     (in_dest[23:21]),
-    .in_ctrl     (in_flit[639:630]),
-    .in_data     (in_flit[629:560]),
+    .in_ctrl     (in_flit[639:624]),
+    .in_data     (in_flit[623:560]),
     .in_credit   (in_credit[15:14]),
     .west_valid  (west_valid[7]),
     .west_dest   (west_dest[15:14]),
-    .west_ctrl   (west_ctrl[79:70]),
-    .west_data   (west_data[559:490]),
+    .west_ctrl   (west_ctrl[127:112]),
+    .west_data   (west_data[511:448]),
     .west_credit (west_credit[7]),
     .east_valid  (east_valid[7]),
     .east_dest   (east_dest[15:14]),
-    .east_ctrl   (east_ctrl[79:70]),
-    .east_data   (east_data[559:490]),
+    .east_ctrl   (east_ctrl[127:112]),
+    .east_data   (east_data[511:448]),
     .east_credit (east_credit[7])
   );
 
@@ -300,8 +301,8 @@ module dxb_xbar_fwd #(
     .push_data    (west_data),
     .relay_credit (west_credit),
     .out_valid    (centre_valid[3:0]),
-    .out_ctrl     (centre_ctrl[39:0]),
-    .out_data     (centre_data[279:0]),
+    .out_ctrl     (centre_ctrl[63:0]),
+    .out_data     (centre_data[255:0]),
     .out_credit   (slice_credit[3:0])
   );
 
@@ -321,8 +322,8 @@ module dxb_xbar_fwd #(
     .push_data    (east_data),
     .relay_credit (east_credit),
     .out_valid    (centre_valid[7:4]),
-    .out_ctrl     (centre_ctrl[79:40]),
-    .out_data     (centre_data[559:280]),
+    .out_ctrl     (centre_ctrl[127:64]),
+    .out_data     (centre_data[511:256]),
     .out_credit   (slice_credit[7:4])
   );
 
@@ -338,7 +339,7 @@ module dxb_xbar_fwd #(
     .scan_en      (scan_en),
     .cg_open      (cg_open),
     .in_valid     (centre_valid[0]),
-    .in_data      ({centre_ctrl[9:0], centre_data[69:0]}),
+    .in_data      ({centre_ctrl[15:0], centre_data[63:0]}),
     .out_valid    (out_valid[0]),
     .out_data     (out_flit[79:0]),
     .slice_credit (out_credit[0]),
@@ -353,7 +354,7 @@ module dxb_xbar_fwd #(
     .scan_en      (scan_en),
     .cg_open      (cg_open),
     .in_valid     (centre_valid[1]),
-    .in_data      ({centre_ctrl[19:10], centre_data[139:70]}),
+    .in_data      ({centre_ctrl[31:16], centre_data[127:64]}),
     .out_valid    (out_valid[1]),
     .out_data     (out_flit[159:80]),
     .slice_credit (out_credit[1]),
@@ -368,7 +369,7 @@ module dxb_xbar_fwd #(
     .scan_en      (scan_en),
     .cg_open      (cg_open),
     .in_valid     (centre_valid[2]),
-    .in_data      ({centre_ctrl[29:20], centre_data[209:140]}),
+    .in_data      ({centre_ctrl[47:32], centre_data[191:128]}),
     .out_valid    (out_valid[2]),
     .out_data     (out_flit[239:160]),
     .slice_credit (out_credit[2]),
@@ -383,7 +384,7 @@ module dxb_xbar_fwd #(
     .scan_en      (scan_en),
     .cg_open      (cg_open),
     .in_valid     (centre_valid[3]),
-    .in_data      ({centre_ctrl[39:30], centre_data[279:210]}),
+    .in_data      ({centre_ctrl[63:48], centre_data[255:192]}),
     .out_valid    (out_valid[3]),
     .out_data     (out_flit[319:240]),
     .slice_credit (out_credit[3]),
@@ -398,7 +399,7 @@ module dxb_xbar_fwd #(
     .scan_en      (scan_en),
     .cg_open      (cg_open),
     .in_valid     (centre_valid[4]),
-    .in_data      ({centre_ctrl[49:40], centre_data[349:280]}),
+    .in_data      ({centre_ctrl[79:64], centre_data[319:256]}),
     .out_valid    (out_valid[4]),
     .out_data     (out_flit[399:320]),
     .slice_credit (out_credit[4]),
@@ -413,7 +414,7 @@ module dxb_xbar_fwd #(
     .scan_en      (scan_en),
     .cg_open      (cg_open),
     .in_valid     (centre_valid[5]),
-    .in_data      ({centre_ctrl[59:50], centre_data[419:350]}),
+    .in_data      ({centre_ctrl[95:80], centre_data[383:320]}),
     .out_valid    (out_valid[5]),
     .out_data     (out_flit[479:400]),
     .slice_credit (out_credit[5]),
@@ -428,7 +429,7 @@ module dxb_xbar_fwd #(
     .scan_en      (scan_en),
     .cg_open      (cg_open),
     .in_valid     (centre_valid[6]),
-    .in_data      ({centre_ctrl[69:60], centre_data[489:420]}),
+    .in_data      ({centre_ctrl[111:96], centre_data[447:384]}),
     .out_valid    (out_valid[6]),
     .out_data     (out_flit[559:480]),
     .slice_credit (out_credit[6]),
@@ -443,7 +444,7 @@ module dxb_xbar_fwd #(
     .scan_en      (scan_en),
     .cg_open      (cg_open),
     .in_valid     (centre_valid[7]),
-    .in_data      ({centre_ctrl[79:70], centre_data[559:490]}),
+    .in_data      ({centre_ctrl[127:112], centre_data[511:448]}),
     .out_valid    (out_valid[7]),
     .out_data     (out_flit[639:560]),
     .slice_credit (out_credit[7]),

@@ -1,0 +1,2660 @@
+// ---------------------------------------------------------------------------
+// dxb_tb_bench_pkg.sv
+// Core, slice and APB models, scoreboard and runs
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package dxb_tb_bench_pkg;
+  import dxb_tb_pkg::*;
+
+  localparam real DRIVE_NS      = 0.05;
+  localparam real APB_DRIVE_NS  = 0.3;
+  localparam int  RST_ACT_EDGES = 5;
+  localparam int  READY_EDGES   = 8;
+  localparam int  MIN_FETCH_LAT = 10;
+  localparam int  MIN_READ_LAT  = 4;
+  localparam int  APB_TIMEOUT   = 64;
+  localparam int  APB_MAX_CYCLES = 8;
+  localparam int  MAX_ERRORS    = 8;
+  localparam int  VIRUS_EDGES   = 1200;
+  localparam int  SNAP_BITS     = NPORT * 76 + NSLICE * 82 + 16;
+
+  class dxb_bench;
+
+    virtual dxb_tb_if bus;
+
+    function new(virtual dxb_tb_if bus);
+      this.bus = bus;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Run options
+    // -------------------------------------------------------------------------
+
+    string  test_name  = "smoke";
+    int     seed       = 1;
+    real    period_ns  = 0.943;
+    longint max_cycles = 120000;
+    bit     trace      = 1'b0;
+    event   seq_tick;
+
+    // -------------------------------------------------------------------------
+    // Random numbers
+    // -------------------------------------------------------------------------
+
+    longint unsigned rng_state = 64'h0123_4567_89AB_CDEF;
+
+    function int unsigned rand32();
+      rng_state = rng_state ^ (rng_state >> 12);
+      rng_state = rng_state ^ (rng_state << 25);
+      rng_state = rng_state ^ (rng_state >> 27);
+      return 32'((rng_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function int urand(int lo, int hi);
+      if (hi <= lo)
+        return lo;
+      return lo + int'(rand32() % 32'(hi - lo + 1));
+    endfunction
+
+    function logic [63:0] rand64();
+      return {rand32(), rand32()};
+    endfunction
+
+    function bit chance(int percent);
+      return urand(0, 99) < percent;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Error reporting
+    // -------------------------------------------------------------------------
+
+    int errors = 0;
+
+    function void fail(string message);
+      errors++;
+      $display("ERROR cycle %0d (%.3f ns): %s", bus.cyc, $realtime, message);
+      if (errors >= MAX_ERRORS) begin
+        $display("BENCH FAIL: %0d errors, stopped", errors);
+        $error("testbench check failed");
+        $finish;
+      end
+    endfunction
+
+    function void finish_run();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors", errors);
+        $error("testbench check failed");
+      end
+      $finish;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Core model state
+    // -------------------------------------------------------------------------
+
+    fetch_cmd  cmd_q      [NPORT][$];
+    fetch_cmd  cmd_cur    [NPORT];
+    fetch_cmd  cmd_out    [NPORT][$];
+    fetch_cmd  cmd_by_id  [NPORT][64];
+    fetch_cmd  ref_cur    [NPORT];
+    int        cmd_seq    [NPORT];
+    int        next_cmd_id[NPORT];
+
+    write_flit wr_q       [NPORT][$];
+    bit        wr_shown   [NPORT];
+    longint    wr_seq     [NPORT];
+    longint    wr_acc_seq [NPORT];
+    longint    last_addr_seq[NPORT];
+    int        wr_gap_pct [NPORT];
+
+    row_done   done_q     [NPORT][$];
+    row_done   done_cur   [NPORT];
+    row_done   done_pend  [NPORT];
+    int        epoch      [NPORT];
+    int        burst_epoch[NPORT];
+    int        bursts_out [NPORT][2];
+    int        bursts_max [NPORT];
+
+    int          ref_ready_pct [NPORT];
+    bit          ref_stalled   [NPORT];
+    logic [71:0] ref_stall_data[NPORT];
+
+    // -------------------------------------------------------------------------
+    // Slice model state
+    // -------------------------------------------------------------------------
+
+    logic [79:0] sbuf_flit   [NSLICE][$];
+    longint      sbuf_edge   [NSLICE][$];
+    int          sbuf_count  [NSLICE][$];
+    slice_rsp    spend       [NSLICE][$];
+    slice_rsp    rsp_shown   [NSLICE];
+
+    longint      slc_release [NSLICE];
+    int          slc_skew    [NSLICE];
+    int          slc_credits [NSLICE];
+    int          slc_init_left[NSLICE];
+    int          slc_owed    [NSLICE];
+    int          blk_credits [NSLICE];
+    int          rsp_credits [NSLICE];
+    int          rsp_credit_total[NSLICE];
+    longint      rsp_credit_first[NSLICE];
+    int          slc_lat_min [NSLICE];
+    int          slc_lat_max [NSLICE];
+    int          slc_service_pct[NSLICE];
+    int          slc_rsp_pct [NSLICE];
+    bit          slc_withhold[NSLICE];
+    bit          slc_ack_hold[NSLICE];
+
+    bit          burst_open  [NSLICE][NPORT];
+    logic [27:0] burst_line  [NSLICE][NPORT];
+    int          burst_word  [NSLICE][NPORT];
+    int          burst_left  [NSLICE][NPORT];
+    int          burst_ep    [NSLICE][NPORT];
+
+    bit          tag_busy    [NPORT][32];
+    write_flit   exp_wr      [NPORT * NSLICE][$];
+
+    logic [63:0] golden      [longint unsigned];
+    logic [63:0] smem        [longint unsigned];
+
+    // -------------------------------------------------------------------------
+    // Pictures, tables and control
+    // -------------------------------------------------------------------------
+
+    picture      pics[$];
+    picture      table_pic   [NPORT][16];
+    picture      zero_pic;
+    logic [27:0] line_cursor = 28'h010_0000;
+    int          ctrl_margin = 3;
+    bit          ctrl_cg_open = 1'b0;
+    bit          data_unchecked = 1'b0;
+    int          partial_pct = 15;
+    int          fresh_id = 1;
+
+    // -------------------------------------------------------------------------
+    // Reset tracking and statistics
+    // -------------------------------------------------------------------------
+
+    bit          bench_in_reset = 1'b1;
+    bit          noise_in_reset = 1'b0;
+    bit          idle_noise     = 1'b0;
+    bit          check_comb     = 1'b1;
+    longint      rst_fall_edge  = 0;
+    longint      rst_rise_edge  = -1000;
+    bit          ready_seen     [NPORT][3];
+
+    bit          stat_on = 1'b0;
+    longint      stat_edges;
+    longint      stat_fwd      [NSLICE];
+    longint      stat_fwd_src  [NPORT];
+    longint      stat_rsp      [NSLICE];
+    longint      stat_ref      [NPORT];
+    longint      stat_wr       [NPORT];
+    longint      stat_done     [NPORT];
+    longint      stat_cmd      [NPORT];
+
+    longint      reads_arrived [NPORT];
+    longint      words_taken   [NPORT];
+    longint      cmds_done     [NPORT];
+    longint      first_read_edge[NPORT];
+    longint      last_rsp_edge [NPORT];
+    longint      ref_edge_probe[NPORT];
+    int          fwd_lat_probe = -1;
+
+    // -------------------------------------------------------------------------
+    // Picture helpers
+    // -------------------------------------------------------------------------
+
+    function picture new_picture(int id, int last_row, int last_word, int pitch, int writer);
+      picture p;
+      p           = new(pics.size());
+      p.id        = id;
+      p.last_row  = last_row;
+      p.last_word = last_word;
+      p.pitch     = (pitch > 0) ? pitch : last_word / 8 + 1;
+      p.writer    = writer;
+      p.base      = line_cursor + 28'(urand(0, 63));
+      p.live      = 1'b1;
+      line_cursor = p.base + 28'((last_row + 1) * p.pitch) + 28'(urand(16, 300));
+      pics.push_back(p);
+      return p;
+    endfunction
+
+    function picture find_live_pic(logic [27:0] line);
+      foreach (pics[i])
+        if (pics[i].live && pics[i].row_of(line) >= 0)
+          return pics[i];
+      return null;
+    endfunction
+
+    function void release_rows(picture p, int row, longint edge_index);
+      if (row > p.rel_row) begin
+        p.rel_row = row;
+        p.rel_rows.push_back(row);
+        p.rel_cycles.push_back(edge_index);
+      end
+    endfunction
+
+    function logic [63:0] merge_word(logic [63:0] old_value, logic [63:0] value, logic [7:0] byte_en);
+      logic [63:0] result;
+      result = old_value;
+      for (int b = 0; b < 8; b++)
+        if (byte_en[b])
+          result[b*8 +: 8] = value[b*8 +: 8];
+      return result;
+    endfunction
+
+    function logic [63:0] golden_word(logic [27:0] line, int word);
+      longint unsigned key;
+      key = mem_key(line, word);
+      if (golden.exists(key))
+        return golden[key];
+      return unwritten_word(line, word);
+    endfunction
+
+    function logic [63:0] slice_word(logic [27:0] line, int word);
+      longint unsigned key;
+      key = mem_key(line, word);
+      if (smem.exists(key))
+        return smem[key];
+      return unwritten_word(line, word);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Write and row-done generation
+    // -------------------------------------------------------------------------
+
+    function void queue_burst(int t, logic [27:0] line, int first, int count, bit checked, bit probe);
+      write_flit a;
+      write_flit d;
+      logic [7:0] byte_en;
+      a              = new();
+      a.core         = t;
+      a.is_addr      = 1'b1;
+      a.line         = line;
+      a.word         = first;
+      a.count        = count;
+      a.slice        = slice_of(line);
+      a.checked      = checked;
+      a.probe        = probe;
+      a.flit         = '0;
+      a.flit[79:78]  = K_WADDR;
+      a.flit[69:67]  = 3'(count - 1);
+      a.flit[66:64]  = 3'(first);
+      a.flit[27:0]   = line;
+      a.seq          = ++wr_seq[t];
+      last_addr_seq[t] = a.seq;
+      wr_q[t].push_back(a);
+      for (int i = 0; i < count; i++) begin
+        d             = new();
+        d.core        = t;
+        d.line        = line;
+        d.word        = first + i;
+        d.slice       = a.slice;
+        d.checked     = checked;
+        byte_en       = chance(100 - partial_pct) ? 8'hFF : 8'(rand32());
+        d.flit        = '0;
+        d.flit[79:78] = K_WDATA;
+        d.flit[71:64] = byte_en;
+        d.flit[63:0]  = rand64();
+        d.seq         = ++wr_seq[t];
+        wr_q[t].push_back(d);
+      end
+    endfunction
+
+    // every word of the rows up to last, in bursts of random length
+    function void queue_rows(picture p, int last);
+      int t;
+      int high;
+      int word;
+      int count;
+      t = p.writer;
+      for (int row = p.rows_queued; row <= last; row++) begin
+        for (int j = 0; j < p.lines_per_row(); j++) begin
+          high = p.last_word - 8 * j;
+          if (high > 7)
+            high = 7;
+          word = 0;
+          while (word <= high) begin
+            count = chance(50) ? high - word + 1 : urand(1, high - word + 1);
+            queue_burst(t, p.line_of(row, 8 * j), word, count, p.checked, 1'b0);
+            word += count;
+          end
+        end
+      end
+      if (last + 1 > p.rows_queued)
+        p.rows_queued = last + 1;
+    endfunction
+
+    function row_done queue_done(int t, picture p, int row, bit with_addr);
+      row_done d;
+      d           = new();
+      d.core      = t;
+      d.pic       = p;
+      d.row       = row;
+      d.with_addr = with_addr && last_addr_seq[t] > wr_acc_seq[t];
+      d.after_seq = d.with_addr ? last_addr_seq[t] : wr_seq[t];
+      done_q[t].push_back(d);
+      return d;
+    endfunction
+
+    // rows written in chunks, each closed by a row-done
+    function void queue_picture(picture p, int chunk_max, int with_addr_pct);
+      int row;
+      int last;
+      row = p.rows_queued;
+      while (row <= p.last_row) begin
+        last = row + urand(0, chunk_max - 1);
+        if (last > p.last_row)
+          last = p.last_row;
+        queue_rows(p, last);
+        void'(queue_done(p.writer, p, last, chance(with_addr_pct)));
+        row = last + 1;
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Fetch generation
+    // -------------------------------------------------------------------------
+
+    function fetch_cmd queue_fetch(int t, int slot, int x, int y, int width, int height, longint not_before);
+      fetch_cmd c;
+      c            = new();
+      c.core       = t;
+      c.slot       = slot;
+      c.x          = x;
+      c.y          = y;
+      c.width      = width;
+      c.height     = height;
+      c.not_before = not_before;
+      cmd_q[t].push_back(c);
+      return c;
+    endfunction
+
+    function fetch_cmd queue_random_fetch(int t, int slot, picture p, int max_height, longint not_before);
+      int width;
+      int height;
+      width  = urand(1, 8);
+      height = chance(10) ? urand(1, 64) : urand(1, max_height);
+      return queue_fetch(t, slot, urand(0, p.last_word + 2) % 2048, urand(0, p.last_row + 2) % 4096,
+                         width, height, not_before);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Model reset
+    // -------------------------------------------------------------------------
+
+    function void reset_models();
+      for (int t = 0; t < NPORT; t++) begin
+        cmd_q[t].delete();
+        cmd_out[t].delete();
+        cmd_cur[t]       = null;
+        ref_cur[t]       = null;
+        for (int i = 0; i < 64; i++)
+          cmd_by_id[t][i] = null;
+        wr_q[t].delete();
+        wr_shown[t]      = 1'b0;
+        wr_acc_seq[t]    = wr_seq[t];
+        done_q[t].delete();
+        done_cur[t]      = null;
+        done_pend[t]     = null;
+        epoch[t]         = 0;
+        burst_epoch[t]   = 0;
+        bursts_out[t][0] = 0;
+        bursts_out[t][1] = 0;
+        ref_stalled[t]   = 1'b0;
+        for (int g = 0; g < 32; g++)
+          tag_busy[t][g] = 1'b0;
+        for (int s = 0; s < NSLICE; s++)
+          exp_wr[t * NSLICE + s].delete();
+      end
+      for (int s = 0; s < NSLICE; s++) begin
+        sbuf_flit[s].delete();
+        sbuf_edge[s].delete();
+        sbuf_count[s].delete();
+        spend[s].delete();
+        rsp_shown[s]        = null;
+        slc_init_left[s]    = 0;
+        slc_owed[s]         = 0;
+        blk_credits[s]      = 0;
+        rsp_credits[s]      = 0;
+        rsp_credit_total[s] = 0;
+        rsp_credit_first[s] = -1;
+        slc_release[s]      = 64'h7FFF_FFFF_FFFF_FFFF;
+        for (int t = 0; t < NPORT; t++)
+          burst_open[s][t] = 1'b0;
+      end
+      foreach (pics[i])
+        pics[i].live = 1'b0;
+      zero_pic           = new_picture(0, 0, 0, 1, -1);
+      zero_pic.base      = '0;
+      zero_pic.pitch     = 0;
+      for (int t = 0; t < NPORT; t++)
+        for (int k = 0; k < 16; k++)
+          table_pic[t][k] = zero_pic;
+      ctrl_margin    = 3;
+      ctrl_cg_open   = 1'b0;
+      fresh_id       = 1;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Core models
+    // -------------------------------------------------------------------------
+
+    // row-done accepted and still waiting for its acknowledgements
+    function bit pending_done(int t);
+      if (done_pend[t] == null)
+        return 1'b0;
+      return !done_pend[t].released;
+    endfunction
+
+    function int alloc_cmd_id(int t);
+      int id;
+      for (int i = 0; i < 64; i++) begin
+        id = (next_cmd_id[t] + i) % 64;
+        if (cmd_by_id[t][id] == null) begin
+          next_cmd_id[t] = (id + 1) % 64;
+          return id;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void drive_core(int t, longint upcoming);
+      row_done head;
+      int      id;
+
+      // noise or silence while the cores are in reset
+      if (!bus.rst_n_d) begin
+        bus.cmd_valid_d[t]  = noise_in_reset ? rand32() % 2 == 1 : 1'b0;
+        bus.cmd_data_d[t]   = rand64();
+        bus.done_valid_d[t] = noise_in_reset ? rand32() % 2 == 1 : 1'b0;
+        bus.done_data_d[t]  = 16'(rand32());
+        bus.wr_valid_d[t]   = noise_in_reset ? rand32() % 2 == 1 : 1'b0;
+        bus.wr_data_d[t]    = {16'(rand32()), rand64()};
+        bus.ref_ready_d[t]  = noise_in_reset ? rand32() % 2 == 1 : 1'b0;
+        return;
+      end
+
+      // The simulator may evaluate both sides of && on class handles, so
+      // every handle is tested in an if of its own before it is used.
+
+      // fetch commands
+      if (cmd_cur[t] == null && cmd_q[t].size() > 0) begin
+        if (cmd_q[t][0].not_before <= upcoming) begin
+          id = alloc_cmd_id(t);
+          if (id >= 0) begin
+            cmd_cur[t]        = cmd_q[t].pop_front();
+            cmd_cur[t].cmd_id = id;
+            cmd_by_id[t][id]  = cmd_cur[t];
+          end
+        end
+      end
+      bus.cmd_valid_d[t] = cmd_cur[t] != null;
+      if (cmd_cur[t] != null)
+        bus.cmd_data_d[t] = cmd_cur[t].data();
+      else
+        bus.cmd_data_d[t] = idle_noise ? rand64() : '0;
+
+      // write flits
+      if (!wr_shown[t] && wr_q[t].size() > 0 && !chance(wr_gap_pct[t]))
+        wr_shown[t] = 1'b1;
+      bus.wr_valid_d[t] = wr_shown[t];
+      if (wr_shown[t])
+        bus.wr_data_d[t] = wr_q[t][0].flit;
+      else
+        bus.wr_data_d[t] = idle_noise ? {16'(rand32()), rand64()} : '0;
+
+      // Row-done messages follow their rows' write flits. One that closes on
+      // its last address flit is shown in the same cycle as that flit while
+      // wr_ready is high, to cover the same-cycle epoch rule.
+      if (done_cur[t] == null && done_q[t].size() > 0) begin
+        head = done_q[t][0];
+        if (wr_acc_seq[t] >= head.after_seq) begin
+          done_cur[t] = done_q[t].pop_front();
+        end else if (head.with_addr && wr_shown[t] && bus.wr_ready[t]) begin
+          if (wr_q[t][0].seq == head.after_seq)
+            done_cur[t] = done_q[t].pop_front();
+        end
+      end
+      bus.done_valid_d[t] = done_cur[t] != null;
+      if (done_cur[t] != null)
+        bus.done_data_d[t] = done_cur[t].data();
+      else
+        bus.done_data_d[t] = idle_noise ? 16'(rand32()) : '0;
+
+      bus.ref_ready_d[t] = chance(ref_ready_pct[t]);
+    endfunction
+
+    function void accept_write(int t, longint e);
+      write_flit f;
+      if (wr_q[t].size() == 0) begin
+        fail($sformatf("core %0d write accepted with nothing queued", t));
+        return;
+      end
+      f              = wr_q[t].pop_front();
+      wr_shown[t]    = 1'b0;
+      wr_acc_seq[t]  = f.seq;
+      f.accept_cycle = e;
+      if (data_unchecked)
+        f.checked = 1'b0;
+      if (f.is_addr) begin
+        f.epoch        = epoch[t];
+        burst_epoch[t] = epoch[t];
+        bursts_out[t][f.epoch]++;
+        if (bursts_out[t][f.epoch] > bursts_max[t])
+          bursts_max[t] = bursts_out[t][f.epoch];
+        if (bursts_out[t][f.epoch] > MAX_EPOCH_BURSTS)
+          fail($sformatf("core %0d: %0d bursts of epoch %0d accepted without acknowledgement, limit %0d",
+                         t, bursts_out[t][f.epoch], f.epoch, MAX_EPOCH_BURSTS));
+      end else begin
+        f.epoch = burst_epoch[t];
+        if (f.checked)
+          golden[mem_key(f.line, f.word)] = merge_word(golden_word(f.line, f.word), f.flit[63:0], f.flit[71:64]);
+      end
+      exp_wr[t * NSLICE + f.slice].push_back(f);
+      if (stat_on)
+        stat_wr[t]++;
+    endfunction
+
+    function void accept_done(int t, longint e);
+      row_done d;
+      d           = done_cur[t];
+      done_cur[t] = null;
+      if (d == null) begin
+        fail($sformatf("core %0d row-done accepted with nothing shown", t));
+        return;
+      end
+      if (pending_done(t))
+        fail($sformatf("core %0d row-done (pic %0d row %0d) accepted while the previous one (row %0d) still waits for write acknowledgements",
+                       t, d.pic.id, d.row, done_pend[t].row));
+      d.epoch        = epoch[t];
+      d.accept_cycle = e;
+      done_pend[t]   = d;
+      epoch[t]       = epoch[t] ^ 1;
+      if (stat_on)
+        stat_done[t]++;
+    endfunction
+
+    function void accept_cmd(int t, longint e);
+      fetch_cmd c;
+      picture   p;
+      int       bottom;
+      c          = cmd_cur[t];
+      cmd_cur[t] = null;
+      if (c == null) begin
+        fail($sformatf("core %0d command accepted with nothing shown", t));
+        return;
+      end
+      p           = table_pic[t][c.slot];
+      c.pic       = p;
+      c.base      = p.base;
+      c.pitch     = p.pitch;
+      c.last_row  = p.last_row;
+      c.last_word = p.last_word;
+      bottom      = c.y + c.height - 1;
+      if (bottom > c.last_row)
+        bottom = c.last_row;
+      c.target    = bottom + ctrl_margin;
+      if (c.target > c.last_row)
+        c.target = c.last_row;
+      c.accept_cycle = e;
+      c.seq          = cmd_seq[t]++;
+      c.checked      = p.checked && !data_unchecked;
+      cmd_out[t].push_back(c);
+      if (stat_on)
+        stat_cmd[t]++;
+    endfunction
+
+    function void retire_cmd(int t, fetch_cmd c);
+      int index;
+      index = -1;
+      foreach (cmd_out[t][i])
+        if (cmd_out[t][i] == c)
+          index = i;
+      if (index >= 0)
+        cmd_out[t].delete(index);
+      cmd_by_id[t][c.cmd_id] = null;
+      ref_cur[t]             = null;
+      cmds_done[t]++;
+    endfunction
+
+    function void accept_ref(int t, longint e);
+      fetch_cmd    c;
+      fetch_cmd    o;
+      logic [27:0] line;
+      int          word;
+      int          id;
+      bit          first;
+      bit          last;
+      longint      released;
+      logic [63:0] expected;
+
+      id    = int'(bus.ref_data[t][69:64]);
+      first = bus.ref_data[t][70];
+      last  = bus.ref_data[t][71];
+      words_taken[t]++;
+      ref_edge_probe[t] = e;
+      if (stat_on)
+        stat_ref[t]++;
+
+      // start of a command
+      c = ref_cur[t];
+      if (c == null) begin
+        if (!first) begin
+          fail($sformatf("core %0d word of cmd_id %0d without first, no command open", t, id));
+          return;
+        end
+        c = cmd_by_id[t][id];
+        if (c == null) begin
+          fail($sformatf("core %0d word with unknown cmd_id %0d", t, id));
+          return;
+        end
+        if (c.accept_cycle == 0) begin
+          fail($sformatf("core %0d word with cmd_id %0d of a command not yet accepted", t, id));
+          return;
+        end
+        if (c.started)
+          fail($sformatf("core %0d cmd_id %0d started twice", t, id));
+        foreach (cmd_out[t][i]) begin
+          o = cmd_out[t][i];
+          if (o != c && !o.started && o.seq < c.seq && o.pic == c.pic && o.target <= c.target)
+            fail($sformatf("core %0d cmd_id %0d (target %0d) issued before older cmd_id %0d (target %0d) of the same picture",
+                           t, c.cmd_id, c.target, o.cmd_id, o.target));
+        end
+        released = c.pic.release_cycle(c.target);
+        if (released < 0 || e < released + MIN_FETCH_LAT)
+          fail($sformatf("core %0d cmd_id %0d returned at %0d, pic %0d row %0d released at %0d",
+                         t, c.cmd_id, e, c.pic.id, c.target, released));
+        c.started     = 1'b1;
+        c.first_cycle = e;
+        ref_cur[t]    = c;
+      end else if (id != c.cmd_id || first) begin
+        fail($sformatf("core %0d word of cmd_id %0d first %0d inside cmd_id %0d (word %0d of %0d)",
+                       t, id, first, c.cmd_id, c.returned, c.words()));
+        return;
+      end
+
+      // word value and position
+      c.word_address(c.returned, line, word);
+      if (c.checked && !data_unchecked) begin
+        expected = golden_word(line, word);
+        if (bus.ref_data[t][63:0] !== expected)
+          fail($sformatf("core %0d cmd_id %0d word %0d (line %07h word %0d): data %016h, expected %016h",
+                         t, c.cmd_id, c.returned, line, word, bus.ref_data[t][63:0], expected));
+      end
+      c.returned++;
+      if (last != (c.returned == c.words()))
+        fail($sformatf("core %0d cmd_id %0d word %0d of %0d: last %0d", t, c.cmd_id, c.returned - 1, c.words(), last));
+      if (last || c.returned >= c.words())
+        retire_cmd(t, c);
+    endfunction
+
+    function void sample_core(int t, longint e);
+      if (bus.wr_valid_d[t] && bus.wr_ready[t])
+        accept_write(t, e);
+      if (bus.done_valid_d[t] && bus.done_ready[t])
+        accept_done(t, e);
+      if (bus.cmd_valid_d[t] && bus.cmd_ready[t])
+        accept_cmd(t, e);
+
+      // reference word held while stalled
+      if (ref_stalled[t]) begin
+        if (!bus.ref_valid[t])
+          fail($sformatf("core %0d ref_valid dropped before ref_ready", t));
+        else if (bus.ref_data[t][71:64] != ref_stall_data[t][71:64]
+                 || (!data_unchecked && bus.ref_data[t][63:0] != ref_stall_data[t][63:0]))
+          fail($sformatf("core %0d ref_data changed while stalled: %018h to %018h", t, ref_stall_data[t], bus.ref_data[t]));
+      end
+      ref_stalled[t]    = bus.ref_valid[t] && !bus.ref_ready_d[t];
+      ref_stall_data[t] = bus.ref_data[t];
+      if (bus.ref_valid[t] && bus.ref_ready_d[t])
+        accept_ref(t, e);
+
+      // core ports open by the 8th cycle after reset
+      if (e - rst_rise_edge < READY_EDGES) begin
+        if (bus.cmd_ready[t])
+          ready_seen[t][0] = 1'b1;
+        if (bus.done_ready[t])
+          ready_seen[t][1] = 1'b1;
+        if (bus.wr_ready[t])
+          ready_seen[t][2] = 1'b1;
+        if (e - rst_rise_edge == READY_EDGES - 1 && !(ready_seen[t][0] && ready_seen[t][1] && ready_seen[t][2]))
+          fail($sformatf("core %0d ports not ready by cycle %0d after reset (cmd %0d done %0d wr %0d)",
+                         t, READY_EDGES, ready_seen[t][0], ready_seen[t][1], ready_seen[t][2]));
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Slice models
+    // -------------------------------------------------------------------------
+
+    function void drive_slice(int s, longint upcoming);
+      int     best;
+      longint due;
+
+      // noise or silence while the slice is in reset
+      if (!bus.rst_n_d || upcoming < slc_release[s]) begin
+        bus.fwd_credit_d[s] = (!bus.rst_n_d && noise_in_reset) ? rand32() % 2 == 1 : 1'b0;
+        bus.rsp_valid_d[s]  = (!bus.rst_n_d && noise_in_reset) ? rand32() % 2 == 1 : 1'b0;
+        bus.rsp_data_d[s]   = {8'(rand32()), rand64()};
+        rsp_shown[s]  = null;
+        return;
+      end
+
+      // initial credits after CREDIT_WAIT, then one back per freed entry
+      bus.fwd_credit_d[s] = 1'b0;
+      if (slc_init_left[s] > 0 && upcoming >= slc_release[s] + CREDIT_WAIT) begin
+        bus.fwd_credit_d[s] = 1'b1;
+        slc_init_left[s]--;
+      end else if (slc_owed[s] > 0 && !slc_withhold[s]) begin
+        bus.fwd_credit_d[s] = 1'b1;
+        slc_owed[s]--;
+      end
+
+      // oldest due response, only while holding a response credit
+      rsp_shown[s] = null;
+      if (rsp_credits[s] > 0 && chance(slc_rsp_pct[s])) begin
+        best = -1;
+        due  = 0;
+        foreach (spend[s][i])
+          if (spend[s][i].ready_cycle <= upcoming && !(spend[s][i].is_ack && slc_ack_hold[s]))
+            if (best < 0 || spend[s][i].ready_cycle < due) begin
+              best = i;
+              due  = spend[s][i].ready_cycle;
+            end
+        if (best >= 0)
+          rsp_shown[s] = spend[s][best];
+      end
+      bus.rsp_valid_d[s] = rsp_shown[s] != null;
+      if (rsp_shown[s] != null)
+        bus.rsp_data_d[s] = rsp_shown[s].data;
+      else
+        bus.rsp_data_d[s] = idle_noise ? {8'(rand32()), rand64()} : '0;
+    endfunction
+
+    function void check_read(int s, logic [79:0] f, longint e);
+      logic [27:0] line;
+      picture      p;
+      int          word;
+      int          row;
+      int          column_line;
+      longint      released;
+      line = f[27:0];
+      word = int'(f[66:64]);
+      if (f[63:28] != '0 || f[69:67] != '0)
+        fail($sformatf("slice %0d read flit %020h has reserved bits set", s, f));
+      if (slice_of(line) != s)
+        fail($sformatf("slice %0d received a read of line %07h, which belongs to slice %0d", s, line, slice_of(line)));
+      p = find_live_pic(line);
+      if (p == null) begin
+        fail($sformatf("slice %0d read of line %07h from port %0d lies outside every picture", s, line, f[77:75]));
+        return;
+      end
+      row         = p.row_of(line);
+      column_line = (p.pitch > 0) ? int'(line - p.base) % p.pitch : 0;
+      if (column_line == p.lines_per_row() - 1 && word > p.last_word % 8)
+        fail($sformatf("slice %0d read of line %07h word %0d beyond the last word column %0d", s, line, word, p.last_word));
+      released = p.release_cycle(row);
+      if (released < 0 || e < released + MIN_READ_LAT)
+        fail($sformatf("slice %0d read from port %0d of pic %0d row %0d before the row was released (at %0d)",
+                       s, f[77:75], p.id, row, released));
+    endfunction
+
+    function void arrive(int s, logic [79:0] f, longint e);
+      write_flit   x;
+      logic [79:0] expected;
+      int          kind;
+      int          src;
+      int          tag;
+      int          count;
+      kind  = int'(f[79:78]);
+      src   = int'(f[77:75]);
+      count = 0;
+      if (blk_credits[s] <= 0)
+        fail($sformatf("slice %0d received a flit without holding a credit", s));
+      else
+        blk_credits[s]--;
+      if (stat_on) begin
+        stat_fwd[s]++;
+        stat_fwd_src[src]++;
+      end
+
+      case (kind)
+        0: begin
+          tag = int'(f[74:70]);
+          if (tag >= ROB_DEPTH)
+            fail($sformatf("slice %0d read from port %0d with tag %0d", s, src, tag));
+          else if (tag_busy[src][tag])
+            fail($sformatf("slice %0d read from port %0d reuses tag %0d before its response", s, src, tag));
+          tag_busy[src][tag] = 1'b1;
+          reads_arrived[src]++;
+          if (first_read_edge[src] < 0)
+            first_read_edge[src] = e;
+          if (!data_unchecked)
+            check_read(s, f, e);
+        end
+        1, 2: begin
+          if (exp_wr[src * NSLICE + s].size() == 0) begin
+            fail($sformatf("slice %0d unexpected write flit %020h from port %0d", s, f, src));
+          end else begin
+            x        = exp_wr[src * NSLICE + s].pop_front();
+            expected = x.flit;
+            expected[77:75] = 3'(src);
+            if (x.is_addr)
+              expected[74] = x.epoch[0];
+            if (x.is_addr != (kind == 1))
+              fail($sformatf("slice %0d write flit kind %0d from port %0d, expected kind %0d", s, kind, src, x.is_addr ? 1 : 2));
+            else if (x.checked && !data_unchecked && f != expected)
+              fail($sformatf("slice %0d write flit from port %0d is %020h, expected %020h", s, src, f, expected));
+            else if (x.is_addr && {f[79:74], f[69:64]} != {expected[79:74], expected[69:64]})
+              fail($sformatf("slice %0d write address from port %0d is %020h, expected kind, source, epoch, count and first word of %020h",
+                             s, src, f, expected));
+            else if (f[79:75] != expected[79:75])
+              fail($sformatf("slice %0d write data from port %0d is %020h, expected kind and source of %020h", s, src, f, expected));
+            count = x.count;
+            if (x.probe)
+              fwd_lat_probe = int'(e - x.accept_cycle);
+          end
+        end
+        default: fail($sformatf("slice %0d flit of kind 3 from port %0d", s, src));
+      endcase
+
+      sbuf_flit[s].push_back(f);
+      sbuf_edge[s].push_back(e);
+      sbuf_count[s].push_back(count);
+      if (sbuf_flit[s].size() > slc_credits[s])
+        fail($sformatf("slice %0d buffer overflow", s));
+    endfunction
+
+    function void process_flit(int s, longint e);
+      logic [79:0] f;
+      longint      arrived;
+      int          count;
+      int          src;
+      logic [27:0] line;
+      int          word;
+      slice_rsp    r;
+      f       = sbuf_flit[s].pop_front();
+      arrived = sbuf_edge[s].pop_front();
+      count   = sbuf_count[s].pop_front();
+      src     = int'(f[77:75]);
+      slc_owed[s]++;
+      case (f[79:78])
+        K_READ: begin
+          r             = new();
+          r.dest        = src;
+          r.tag         = int'(f[74:70]);
+          line          = f[27:0];
+          word          = int'(f[66:64]);
+          r.data        = {3'(src), 5'(r.tag), slice_word(line, word)};
+          r.ready_cycle = arrived + urand(slc_lat_min[s], slc_lat_max[s]);
+          if (r.ready_cycle <= e)
+            r.ready_cycle = e + 1;
+          spend[s].push_back(r);
+        end
+        K_WADDR: begin
+          if (burst_open[s][src])
+            fail($sformatf("slice %0d port %0d write address before the previous burst's data", s, src));
+          burst_open[s][src] = 1'b1;
+          burst_line[s][src] = f[27:0];
+          burst_word[s][src] = int'(f[66:64]);
+          burst_left[s][src] = count;
+          burst_ep[s][src]   = int'(f[74]);
+        end
+        K_WDATA: begin
+          if (!burst_open[s][src]) begin
+            fail($sformatf("slice %0d port %0d write data outside a burst", s, src));
+          end else begin
+            line = burst_line[s][src];
+            word = burst_word[s][src] % 8;
+            smem[mem_key(line, word)] = merge_word(slice_word(line, word), f[63:0], f[71:64]);
+            burst_word[s][src]++;
+            burst_left[s][src]--;
+            if (burst_left[s][src] <= 0) begin
+              burst_open[s][src] = 1'b0;
+              r             = new();
+              r.is_ack      = 1'b1;
+              r.dest        = src;
+              r.epoch       = burst_ep[s][src];
+              r.tag         = 30 + r.epoch;
+              r.data        = {3'(src), 5'(r.tag), rand64()};
+              r.ready_cycle = e + urand(slc_lat_min[s], slc_lat_max[s]);
+              spend[s].push_back(r);
+            end
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void response_sent(int s, longint e);
+      slice_rsp r;
+      int       index;
+      r = rsp_shown[s];
+      if (r == null) begin
+        fail($sformatf("slice %0d response with nothing shown", s));
+        return;
+      end
+      index = -1;
+      foreach (spend[s][i])
+        if (spend[s][i] == r)
+          index = i;
+      if (index >= 0)
+        spend[s].delete(index);
+      rsp_credits[s]--;
+      if (r.is_ack) begin
+        bursts_out[r.dest][r.epoch]--;
+        if (bursts_out[r.dest][r.epoch] < 0)
+          fail($sformatf("slice %0d acknowledgement for port %0d epoch %0d with no burst outstanding", s, r.dest, r.epoch));
+      end else begin
+        tag_busy[r.dest][r.tag] = 1'b0;
+        last_rsp_edge[r.dest]   = e;
+      end
+      if (stat_on)
+        stat_rsp[s]++;
+    endfunction
+
+    function void sample_slice(int s, longint e);
+      if (e < slc_release[s]) begin
+        if (bus.fwd_valid[s])
+          fail($sformatf("slice %0d received a flit while in reset", s));
+        if (bus.rsp_credit[s])
+          fail($sformatf("slice %0d received a response credit while in reset", s));
+        return;
+      end
+      if (bus.fwd_valid[s])
+        arrive(s, bus.fwd_flit[s], e);
+      if (bus.fwd_credit_d[s])
+        blk_credits[s]++;
+      if (bus.rsp_valid_d[s])
+        response_sent(s, e);
+      if (bus.rsp_credit[s]) begin
+        if (rsp_credit_first[s] < 0)
+          rsp_credit_first[s] = e;
+        if (rsp_credit_total[s] < RSP_DEPTH && e < rst_rise_edge + CREDIT_WAIT)
+          fail($sformatf("slice %0d response credit %0d cycles after reset, before CREDIT_WAIT", s, e - rst_rise_edge + 1));
+        rsp_credits[s]++;
+        rsp_credit_total[s]++;
+        if (rsp_credits[s] > RSP_DEPTH)
+          fail($sformatf("slice %0d holds %0d response credits, more than %0d", s, rsp_credits[s], RSP_DEPTH));
+      end
+      if (sbuf_flit[s].size() > 0 && sbuf_edge[s][0] < e && chance(slc_service_pct[s]))
+        process_flit(s, e);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Cycle engine
+    // -------------------------------------------------------------------------
+
+
+    function logic [SNAP_BITS-1:0] snapshot();
+      logic [SNAP_BITS-1:0] value;
+      value = '0;
+      for (int t = 0; t < NPORT; t++)
+        value[t * 76 +: 76] = {bus.cmd_ready[t], bus.done_ready[t], bus.wr_ready[t], bus.ref_valid[t], bus.ref_data[t]};
+      for (int s = 0; s < NSLICE; s++)
+        value[NPORT * 76 + s * 82 +: 82] = {bus.fwd_valid[s], bus.fwd_flit[s], bus.rsp_credit[s]};
+      value[SNAP_BITS - 16 +: 16] = bus.scan_out;
+      return value;
+    endfunction
+
+    function void check_reset_outputs();
+      for (int t = 0; t < NPORT; t++)
+        if (bus.cmd_ready[t] || bus.done_ready[t] || bus.wr_ready[t] || bus.ref_valid[t])
+          fail($sformatf("core %0d port active in reset (cmd_ready %0d done_ready %0d wr_ready %0d ref_valid %0d)",
+                         t, bus.cmd_ready[t], bus.done_ready[t], bus.wr_ready[t], bus.ref_valid[t]));
+      for (int s = 0; s < NSLICE; s++)
+        if (bus.fwd_valid[s] || bus.rsp_credit[s])
+          fail($sformatf("slice %0d port active in reset (fwd_valid %0d rsp_credit %0d)", s, bus.fwd_valid[s], bus.rsp_credit[s]));
+    endfunction
+
+    // every transfer of the cycle, for +trace
+    function void trace_edge(longint e);
+      for (int t = 0; t < NPORT; t++) begin
+        if (bus.cmd_valid_d[t] && bus.cmd_ready[t])
+          $display("%0d core %0d cmd  %016h", e, t, bus.cmd_data_d[t]);
+        if (bus.done_valid_d[t] && bus.done_ready[t])
+          $display("%0d core %0d done %04h", e, t, bus.done_data_d[t]);
+        if (bus.wr_valid_d[t] && bus.wr_ready[t])
+          $display("%0d core %0d wr   %020h", e, t, bus.wr_data_d[t]);
+        if (bus.ref_valid[t] && bus.ref_ready_d[t])
+          $display("%0d core %0d ref  %018h", e, t, bus.ref_data[t]);
+      end
+      for (int s = 0; s < NSLICE; s++) begin
+        if (bus.fwd_valid[s])
+          $display("%0d slice %0d fwd %020h", e, s, bus.fwd_flit[s]);
+        if (bus.rsp_valid_d[s])
+          $display("%0d slice %0d rsp %018h", e, s, bus.rsp_data_d[s]);
+        if (bus.fwd_credit_d[s] || bus.rsp_credit[s])
+          $display("%0d slice %0d credit fwd %0d rsp %0d", e, s, bus.fwd_credit_d[s], bus.rsp_credit[s]);
+      end
+    endfunction
+
+    function void sample_edge(longint e);
+      row_done d;
+      if (!bus.rst_n_d) begin
+        if (e - rst_fall_edge >= RST_ACT_EDGES)
+          check_reset_outputs();
+        return;
+      end
+      if (trace)
+        trace_edge(e);
+      for (int t = 0; t < NPORT; t++)
+        sample_core(t, e);
+      for (int s = 0; s < NSLICE; s++)
+        sample_slice(s, e);
+
+      // row-done released once its epoch is acknowledged
+      for (int t = 0; t < NPORT; t++) begin
+        if (pending_done(t)) begin
+          d = done_pend[t];
+          if (bursts_out[t][d.epoch] == 0) begin
+            d.released = 1'b1;
+            release_rows(d.pic, d.row, e);
+          end
+        end
+      end
+      if (stat_on)
+        stat_edges++;
+    endfunction
+
+    // The bench acts once a cycle, at the falling edge of clk: it lets the
+    // sequence run, drives the inputs for the next rising edge and then
+    // takes that edge's transfers. Fewer time steps keep the design's
+    // simulation fast.
+    task run_engine();
+      logic [SNAP_BITS-1:0] before_inputs;
+      longint               upcoming;
+      forever begin
+        @(negedge bus.clk);
+        upcoming = bus.cyc + 1;
+        -> seq_tick;
+        #0;
+        before_inputs = snapshot();
+
+        if (!bus.rst_n_d && !bench_in_reset) begin
+          bench_in_reset = 1'b1;
+          rst_fall_edge  = upcoming;
+          reset_models();
+        end
+        if (bus.rst_n_d && bench_in_reset) begin
+          bench_in_reset = 1'b0;
+          rst_rise_edge  = upcoming;
+          for (int s = 0; s < NSLICE; s++) begin
+            slc_release[s]   = upcoming + slc_skew[s];
+            slc_init_left[s] = slc_credits[s];
+          end
+          for (int t = 0; t < NPORT; t++)
+            for (int k = 0; k < 3; k++)
+              ready_seen[t][k] = 1'b0;
+        end
+
+        for (int t = 0; t < NPORT; t++)
+          drive_core(t, upcoming);
+        for (int s = 0; s < NSLICE; s++)
+          drive_slice(s, upcoming);
+        -> bus.apply;
+        #0;
+
+        if (check_comb && snapshot() != before_inputs)
+          report_comb(before_inputs, snapshot());
+        sample_edge(upcoming);
+        if (upcoming > max_cycles) begin
+          fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+          finish_run();
+        end
+      end
+    endtask
+
+    function void report_comb(logic [SNAP_BITS-1:0] before_inputs, logic [SNAP_BITS-1:0] after_inputs);
+      for (int t = 0; t < NPORT; t++)
+        if (before_inputs[t * 76 +: 76] != after_inputs[t * 76 +: 76])
+          fail($sformatf("core %0d outputs changed between clock edges after the inputs changed", t));
+      for (int s = 0; s < NSLICE; s++)
+        if (before_inputs[NPORT * 76 + s * 82 +: 82] != after_inputs[NPORT * 76 + s * 82 +: 82])
+          fail($sformatf("slice %0d outputs changed between clock edges after the inputs changed", s));
+      if (before_inputs[SNAP_BITS - 16 +: 16] != after_inputs[SNAP_BITS - 16 +: 16])
+        fail("scan_out changed between clock edges");
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // APB master
+    // -------------------------------------------------------------------------
+
+    bit      apb_lock      = 1'b0;
+    longint  apb_done_cyc  = 0;
+    int      apb_cycles    = 0;
+
+    // clk edges up to the current pclk edge, read a little after it
+    function longint clk_edges_before(realtime edge_time);
+      return (bus.clk_edge_time > edge_time) ? bus.cyc - 1 : bus.cyc;
+    endfunction
+
+    task apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err);
+      while (apb_lock)
+        @(posedge bus.pclk);
+      apb_lock = 1'b1;
+      @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      apb_xfer_now(write, addr, wdata, rdata, err);
+      apb_lock = 1'b0;
+    endtask
+
+    // setup phase in the current pclk cycle, called just after a pclk edge
+    task apb_xfer_now(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit err);
+      int      waits;
+      realtime done_time;
+      bus.apb_psel_d    = 1'b1;
+      bus.apb_penable_d = 1'b0;
+      bus.apb_pwrite_d  = write;
+      bus.apb_paddr_d   = addr;
+      bus.apb_pwdata_d  = wdata;
+      apply_inputs();
+      @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      bus.apb_penable_d = 1'b1;
+      apply_inputs();
+
+      waits = 0;
+      forever begin
+        @(negedge bus.pclk);
+        if (bus.apb_pready)
+          break;
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("APB access to %03h not completed in %0d cycles", addr, APB_TIMEOUT));
+          break;
+        end
+        @(posedge bus.pclk);
+        #(APB_DRIVE_NS);
+      end
+      rdata = bus.apb_prdata;
+      err   = bus.apb_pslverr;
+
+      @(posedge bus.pclk);
+      done_time = $realtime;
+      apb_cycles = waits + 2;
+      #(APB_DRIVE_NS);
+      apb_done_cyc = clk_edges_before(done_time);
+      bus.apb_psel_d     = 1'b0;
+      bus.apb_penable_d  = 1'b0;
+      apply_inputs();
+    endtask
+
+    // longest access while the core domain is out of reset
+    function void check_apb_length(logic [11:0] addr);
+      if (bus.rst_n_d && apb_cycles > APB_MAX_CYCLES)
+        fail($sformatf("APB access to %03h took %0d pclk cycles, more than %0d", addr, apb_cycles, APB_MAX_CYCLES));
+    endfunction
+
+    task apb_write(logic [11:0] addr, logic [31:0] data, bit expect_err = 1'b0);
+      logic [31:0] rdata;
+      bit          err;
+      apb_xfer(1'b1, addr, data, rdata, err);
+      check_apb_length(addr);
+      if (err != expect_err)
+        fail($sformatf("APB write %03h = %08h: pslverr %0d, expected %0d", addr, data, err, expect_err));
+    endtask
+
+    task apb_read(logic [11:0] addr, output logic [31:0] data, input bit expect_err = 1'b0);
+      bit err;
+      apb_xfer(1'b0, addr, 32'h0, data, err);
+      check_apb_length(addr);
+      if (err != expect_err)
+        fail($sformatf("APB read %03h: pslverr %0d, expected %0d", addr, err, expect_err));
+    endtask
+
+    task apb_expect(logic [11:0] addr, logic [31:0] expected, bit expect_err = 1'b0);
+      logic [31:0] data;
+      apb_read(addr, data, expect_err);
+      if (data !== expected)
+        fail($sformatf("APB read %03h = %08h, expected %08h", addr, data, expected));
+    endtask
+
+    // presetn passes a two-stage synchronizer, so the slave may still raise
+    // apb_pready at the first two pclk edges after presetn falls
+    task run_apb_monitor();
+      int reset_edges;
+      reset_edges = 0;
+      forever begin
+        @(posedge bus.pclk);
+        reset_edges = bus.presetn_d ? 0 : reset_edges + 1;
+        @(negedge bus.pclk);
+        if (bus.apb_pready && !bus.presetn_d && reset_edges > 2)
+          fail($sformatf("apb_pready high %0d pclk cycles into presetn (presetn case %0d)", reset_edges, presetn_case));
+        if (bus.apb_pready && bus.presetn_d && reset_edges == 0 && !(bus.apb_psel_d && bus.apb_penable_d))
+          fail($sformatf("apb_pready high outside an access phase (psel %0d penable %0d)", bus.apb_psel_d, bus.apb_penable_d));
+      end
+    endtask
+
+    // inputs applied, with the APB outputs checked for a combinational path
+    task apply_inputs();
+      logic [33:0] before_inputs;
+      before_inputs = {bus.apb_prdata, bus.apb_pready, bus.apb_pslverr};
+      -> bus.apply;
+      #0;
+      if (check_comb && bus.presetn_d && $realtime > 0 && before_inputs != {bus.apb_prdata, bus.apb_pready, bus.apb_pslverr})
+        fail("APB outputs changed with the APB inputs, between pclk edges");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Sequence helpers
+    // -------------------------------------------------------------------------
+
+    // cycles of the engine, each ending just before its inputs are driven
+    task wait_edges(int count);
+      repeat (count) @(seq_tick);
+    endtask
+
+    function bit traffic_idle();
+      for (int t = 0; t < NPORT; t++) begin
+        if (cmd_q[t].size() > 0 || cmd_cur[t] != null || cmd_out[t].size() > 0)
+          return 1'b0;
+        if (wr_q[t].size() > 0 || done_q[t].size() > 0 || done_cur[t] != null)
+          return 1'b0;
+        if (pending_done(t))
+          return 1'b0;
+        if (bursts_out[t][0] != 0 || bursts_out[t][1] != 0)
+          return 1'b0;
+      end
+      for (int s = 0; s < NSLICE; s++)
+        if (sbuf_flit[s].size() > 0 || spend[s].size() > 0 || slc_owed[s] > 0 || slc_init_left[s] > 0)
+          return 1'b0;
+      for (int i = 0; i < NPORT * NSLICE; i++)
+        if (exp_wr[i].size() > 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void dump_state();
+      for (int t = 0; t < NPORT; t++)
+        $display("  core %0d: queued %0d shown %0d outstanding %0d open %0d writes %0d row-dones %0d bursts %0d/%0d ready %0d%0d%0d",
+                 t, cmd_q[t].size(), cmd_cur[t] != null, cmd_out[t].size(), ref_cur[t] != null, wr_q[t].size(),
+                 done_q[t].size() + (done_cur[t] != null) + pending_done(t),
+                 bursts_out[t][0], bursts_out[t][1], bus.cmd_ready[t], bus.done_ready[t], bus.wr_ready[t]);
+      for (int s = 0; s < NSLICE; s++)
+        $display("  slice %0d: buffer %0d responses %0d owed %0d block credits %0d response credits %0d",
+                 s, sbuf_flit[s].size(), spend[s].size(), slc_owed[s], blk_credits[s], rsp_credits[s]);
+    endfunction
+
+    function void check_credits_home();
+      for (int s = 0; s < NSLICE; s++) begin
+        if (bus.cyc < slc_release[s])
+          continue;
+        if (rsp_credits[s] != RSP_DEPTH)
+          fail($sformatf("slice %0d holds %0d response credits at idle, expected %0d", s, rsp_credits[s], RSP_DEPTH));
+        if (blk_credits[s] != slc_credits[s])
+          fail($sformatf("slice %0d: block holds %0d forward credits at idle, handed %0d", s, blk_credits[s], slc_credits[s]));
+      end
+    endfunction
+
+    task wait_idle(int timeout);
+      int count;
+      count = 0;
+      while (!traffic_idle()) begin
+        wait_edges(1);
+        count++;
+        if (count > timeout) begin
+          fail($sformatf("traffic did not drain in %0d cycles", timeout));
+          dump_state();
+          finish_run();
+        end
+      end
+      wait_edges(40);
+      check_credits_home();
+    endtask
+
+    task wait_until_returned(int t, int timeout);
+      int count;
+      count = 0;
+      while (cmd_q[t].size() > 0 || cmd_cur[t] != null || cmd_out[t].size() > 0) begin
+        wait_edges(1);
+        count++;
+        if (count > timeout) begin
+          fail($sformatf("core %0d fetches did not return in %0d cycles", t, timeout));
+          dump_state();
+          finish_run();
+        end
+      end
+    endtask
+
+    task core_reset(int length);
+      bus.rst_n_d = 1'b0;
+      apply_inputs();
+      wait_edges(length);
+      bus.rst_n_d = 1'b1;
+      apply_inputs();
+    endtask
+
+    // rst_n low, returning once the models have been reset with it
+    task enter_core_reset();
+      bus.rst_n_d = 1'b0;
+      apply_inputs();
+      wait_edges(1);
+      while (!bench_in_reset)
+        wait_edges(1);
+    endtask
+
+    task apb_reset(int length);
+      @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      bus.presetn_d = 1'b0;
+      apply_inputs();
+      repeat (length) @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      bus.presetn_d = 1'b1;
+      apply_inputs();
+    endtask
+
+    task set_defaults();
+      for (int t = 0; t < NPORT; t++) begin
+        ref_ready_pct[t] = 100;
+        wr_gap_pct[t]    = 0;
+      end
+      for (int s = 0; s < NSLICE; s++) begin
+        slc_credits[s]     = 8;
+        slc_skew[s]        = 0;
+        slc_lat_min[s]     = 4;
+        slc_lat_max[s]     = 12;
+        slc_service_pct[s] = 100;
+        slc_rsp_pct[s]     = 100;
+        slc_withhold[s]    = 1'b0;
+        slc_ack_hold[s]    = 1'b0;
+      end
+    endtask
+
+    // The zero entries that every slot holds after reset name line 0, which
+    // only the resets run reads, so the picture behind them is dropped here.
+    task start_block();
+      bus.rst_n_d = 1'b0;
+      apply_inputs();
+      fork
+        apb_reset(5);
+      join_none
+      wait_edges(24);
+      bus.rst_n_d = 1'b1;
+      apply_inputs();
+      wait_edges(40);
+      zero_pic.live = 1'b0;
+    endtask
+
+    task ctrl_write(bit cg_open, int margin);
+      apb_write(A_CTRL, {24'h0, 4'(margin), 3'b000, cg_open});
+      ctrl_cg_open = cg_open;
+      ctrl_margin  = margin;
+    endtask
+
+    // one staged entry written to the same slot of every tile in the mask
+    task table_write(picture p, int tile_mask, int slot);
+      logic [62:0] entry;
+      entry = p.entry();
+      apb_write(A_BASE_LO, entry[31:0]);
+      apb_write(A_BASE_HI, {1'b0, entry[62:32]});
+      for (int t = 0; t < NPORT; t++)
+        if (tile_mask[t]) begin
+          apb_write(A_BASE_WRITE, {25'h0, 3'(t), 4'(slot)});
+          table_pic[t][slot] = p;
+        end
+      wait_edges(9);
+    endtask
+
+    // release rows with a row-done that closes an empty epoch
+    function void release_now(int t, picture p, int row);
+      void'(queue_done(t, p, row, 1'b0));
+    endfunction
+
+    function void clear_stats();
+      stat_edges = 0;
+      for (int i = 0; i < NPORT; i++) begin
+        stat_fwd[i]     = 0;
+        stat_fwd_src[i] = 0;
+        stat_rsp[i]     = 0;
+        stat_ref[i]     = 0;
+        stat_wr[i]      = 0;
+        stat_done[i]    = 0;
+        stat_cmd[i]     = 0;
+      end
+    endfunction
+
+    function longint sum8(longint values[NPORT]);
+      longint total;
+      total = 0;
+      for (int i = 0; i < NPORT; i++)
+        total += values[i];
+      return total;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Run: smoke
+    // -------------------------------------------------------------------------
+
+    task run_smoke();
+      picture p;
+      start_block();
+      p = new_picture(1, 7, 15, 0, 0);
+      table_write(p, 8'b0000_0010, 2);
+      queue_rows(p, 3);
+      void'(queue_done(0, p, 3, 1'b0));
+      queue_rows(p, 7);
+      void'(queue_done(0, p, 7, 1'b1));
+      void'(queue_fetch(1, 2, 0, 0, 4, 4, 0));
+      void'(queue_fetch(1, 2, 10, 3, 8, 5, 0));
+      void'(queue_fetch(1, 2, 14, 6, 4, 4, 0));
+      void'(queue_fetch(1, 2, 15, 7, 1, 1, 0));
+      wait_idle(5000);
+      if (cmds_done[1] != 4)
+        fail($sformatf("core 1 completed %0d of 4 fetches", cmds_done[1]));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: random
+    // -------------------------------------------------------------------------
+
+    task run_random();
+      picture      p[6];
+      int          ids[16];
+      int          swap;
+      int          other;
+      int          k;
+      logic [62:0] entry;
+      longint      when;
+
+      idle_noise = 1'b1;
+      for (int s = 0; s < NSLICE; s++) begin
+        slc_credits[s]     = urand(8, 15);
+        slc_lat_min[s]     = urand(4, 8);
+        slc_lat_max[s]     = urand(slc_lat_min[s], 12);
+        slc_service_pct[s] = urand(60, 100);
+        slc_rsp_pct[s]     = urand(50, 100);
+      end
+      for (int t = 0; t < NPORT; t++) begin
+        ref_ready_pct[t] = urand(30, 100);
+        wr_gap_pct[t]    = urand(0, 30);
+      end
+      start_block();
+      ctrl_write(1'b0, urand(0, 5));
+
+      // six pictures with distinct ids, each in a different slot per tile
+      for (int i = 0; i < 16; i++)
+        ids[i] = i;
+      for (int i = 15; i > 0; i--) begin
+        other      = urand(0, i);
+        swap       = ids[i];
+        ids[i]     = ids[other];
+        ids[other] = swap;
+      end
+      for (int i = 0; i < 6; i++) begin
+        k     = urand(3, 31);
+        p[i]  = new_picture(ids[i], urand(8, 18), k, k / 8 + 1 + urand(0, 3), urand(0, NPORT - 1));
+        entry = p[i].entry();
+        apb_write(A_BASE_LO, entry[31:0]);
+        apb_write(A_BASE_HI, {1'b0, entry[62:32]});
+        for (int t = 0; t < NPORT; t++) begin
+          apb_write(A_BASE_WRITE, {25'h0, 3'(t), 4'((i + 5 * t) % 16)});
+          table_pic[t][(i + 5 * t) % 16] = p[i];
+        end
+      end
+      wait_edges(9);
+
+      for (int i = 0; i < 6; i++)
+        queue_picture(p[i], urand(1, 6), 30);
+      for (int t = 0; t < NPORT; t++) begin
+        when = bus.cyc;
+        for (int n = 0; n < 10; n++) begin
+          k    = urand(0, 5);
+          when = when + urand(0, 120);
+          void'(queue_random_fetch(t, (k + 5 * t) % 16, p[k], 16, when));
+        end
+      end
+      wait_idle(80000);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: throughput
+    // -------------------------------------------------------------------------
+
+    bit feed_on = 1'b0;
+
+    task feed_fetches(int slot, picture p, int max_height);
+      while (feed_on) begin
+        for (int t = 0; t < NPORT; t++)
+          while (cmd_q[t].size() < 4)
+            void'(queue_random_fetch(t, slot, p, max_height, 0));
+        wait_edges(1);
+      end
+    endtask
+
+    task run_throughput();
+      picture p;
+      real    rate;
+      real    port_rate;
+      real    low_rate;
+      for (int s = 0; s < NSLICE; s++) begin
+        slc_lat_min[s] = 4;
+        slc_lat_max[s] = 12;
+      end
+      start_block();
+      p = new_picture(0, 255, 255, 37, -1);
+      table_write(p, 8'hFF, 0);
+      release_now(0, p, 255);
+      wait_idle(2000);
+
+      feed_on = 1'b1;
+      fork
+        feed_fetches(0, p, 16);
+      join_none
+      wait_edges(200);
+      clear_stats();
+      stat_on = 1'b1;
+      wait_edges(2000);
+      stat_on = 1'b0;
+      feed_on = 1'b0;
+      wait_idle(20000);
+
+      rate     = real'(sum8(stat_fwd)) / real'(NSLICE * stat_edges);
+      low_rate = 1.0;
+      for (int t = 0; t < NPORT; t++) begin
+        port_rate = real'(stat_fwd_src[t]) / real'(stat_edges);
+        if (port_rate < low_rate)
+          low_rate = port_rate;
+      end
+      $display("throughput: %0d forward flits in %0d cycles, lowest port %.3f", sum8(stat_fwd), stat_edges, low_rate);
+      $display("FIGURE flits_per_port %.3f", rate);
+      if (rate < 0.55)
+        fail($sformatf("sustained forward rate %.3f flits per port per cycle, below 0.55", rate));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: latency
+    // -------------------------------------------------------------------------
+
+    task run_latency();
+      picture      p;
+      picture      scratch;
+      logic [27:0] line;
+      int          fwd_worst;
+      int          rsp_worst;
+      int          latency;
+      int          fetch_latency;
+      for (int s = 0; s < NSLICE; s++) begin
+        slc_lat_min[s] = 5;
+        slc_lat_max[s] = 5;
+      end
+      start_block();
+      p = new_picture(1, 63, 63, 0, -1);
+      table_write(p, 8'hFF, 0);
+      release_now(0, p, 63);
+      scratch = new_picture(2, 63, 63, 0, -1);
+      wait_idle(2000);
+
+      // write flit, core to slice
+      fwd_worst = 0;
+      for (int t = 0; t < NPORT; t++) begin
+        line = scratch.line_of(t, 0);
+        while (slice_of(line) != (t + 3) % NSLICE)
+          line++;
+        fwd_lat_probe = -1;
+        queue_burst(t, line, 0, 1, 1'b1, 1'b1);
+        wait_idle(500);
+        latency = fwd_lat_probe;
+        if (latency != 7)
+          fail($sformatf("write flit from core %0d to slice %0d took %0d cycles, expected 7", t, (t + 3) % NSLICE, latency));
+        if (latency - 3 > fwd_worst)
+          fwd_worst = latency - 3;
+      end
+
+      // response, slice to core, and the idle fetch latency for reference
+      rsp_worst = 0;
+      for (int t = 0; t < NPORT; t++) begin
+        first_read_edge[t] = -1;
+        void'(queue_fetch(t, 0, t, 2 * t, 1, 1, 0));
+        wait_idle(500);
+        latency       = int'(ref_edge_probe[t] - last_rsp_edge[t]);
+        fetch_latency = int'(ref_edge_probe[t] - first_read_edge[t]);
+        if (latency != 6)
+          fail($sformatf("response to core %0d took %0d cycles from the slice, expected 6", t, latency));
+        if (latency - 3 > rsp_worst)
+          rsp_worst = latency - 3;
+        if (t == 0)
+          $display("latency: read flit at the slice to reference word %0d cycles with slice latency 5", fetch_latency);
+      end
+      $display("FIGURE xbar_fwd_cycles %0d", fwd_worst);
+      $display("FIGURE xbar_rsp_cycles %0d", rsp_worst);
+      if (fwd_worst > 4 || rsp_worst > 4)
+        fail("crossbar traversal above the specification's 4 cycles");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: ring
+    // -------------------------------------------------------------------------
+
+    // Fetches that wait on one row are released in tile order of ring distance
+    // from the writer, so their read flits reach the slices d cycles apart.
+    task measure_hops(int source, picture p, int row, output real hop);
+      longint offset;
+      int     near_tile;
+      int     far_tile;
+      for (int t = 0; t < NPORT; t++) begin
+        first_read_edge[t] = -1;
+        void'(queue_fetch(t, 0, t, row - ctrl_margin, 1, 1, 0));
+      end
+      wait_edges(30);
+      for (int t = 0; t < NPORT; t++)
+        if (first_read_edge[t] >= 0)
+          fail($sformatf("tile %0d fetch of row %0d issued before the row-done", t, row));
+      release_now(source, p, row);
+      wait_idle(2000);
+      near_tile = 0;
+      far_tile  = 0;
+      for (int t = 0; t < NPORT; t++) begin
+        if (ring_dist(source, t) == 1)
+          near_tile = t;
+        if (ring_dist(source, t) == 7)
+          far_tile = t;
+      end
+      offset = first_read_edge[source];
+      for (int t = 0; t < NPORT; t++)
+        if (first_read_edge[t] - ring_dist(source, t) != offset)
+          fail($sformatf("row-done from tile %0d: tile %0d at ring distance %0d issued at %0d, source at %0d",
+                         source, t, ring_dist(source, t), first_read_edge[t], offset));
+      hop = real'(first_read_edge[far_tile] - first_read_edge[near_tile]) / 6.0;
+    endtask
+
+    task run_ring();
+      picture p;
+      picture stream[NPORT];
+      real    hop;
+      real    worst;
+      longint low;
+      longint high;
+      int     row;
+      start_block();
+      p = new_picture(1, 4095, 7, 1, -1);
+      table_write(p, 8'hFF, 0);
+
+      // idle ring, every source
+      worst = 0.0;
+      row   = 3;
+      for (int w = 0; w < NPORT; w++) begin
+        row += 8;
+        measure_hops(w, p, row, hop);
+        $display("ring: source %0d hop %.2f cycles", w, hop);
+        if (hop > worst)
+          worst = hop;
+      end
+      $display("FIGURE ring_hop_cycles %.2f", worst);
+      if (worst > 1.0)
+        fail($sformatf("ring hop of %.2f cycles, limit 1", worst));
+
+      // busy ring: every core sends row-dones back to back
+      for (int t = 1; t < NPORT; t++)
+        stream[t] = new_picture(8 + t, 4095, 7, 1, t);
+      for (int k = 1; k <= 120; k++) begin
+        void'(queue_done(0, p, row + k, 1'b0));
+        for (int t = 1; t < NPORT; t++)
+          void'(queue_done(t, stream[t], k, 1'b0));
+      end
+      for (int t = 0; t < NPORT; t++) begin
+        first_read_edge[t] = -1;
+        void'(queue_fetch(t, 0, t, row + 100 - ctrl_margin, 1, 1, 0));
+      end
+      wait_edges(60);
+      clear_stats();
+      stat_on = 1'b1;
+      wait_edges(400);
+      stat_on = 1'b0;
+      wait_idle(5000);
+
+      low  = stat_done[0];
+      high = stat_done[0];
+      for (int t = 0; t < NPORT; t++) begin
+        if (stat_done[t] < low)
+          low = stat_done[t];
+        if (stat_done[t] > high)
+          high = stat_done[t];
+        if (first_read_edge[t] - ring_dist(0, t) != first_read_edge[0])
+          fail($sformatf("busy ring: tile %0d at distance %0d issued at %0d, source at %0d",
+                         t, ring_dist(0, t), first_read_edge[t], first_read_edge[0]));
+      end
+      $display("ring: busy ring, row-dones accepted per core in %0d cycles: lowest %0d, highest %0d", stat_edges, low, high);
+      if (low * 12 < stat_edges)
+        fail($sformatf("busy ring: a core had only %0d row-dones accepted in %0d cycles", low, stat_edges));
+      if (low * 100 < high * 85)
+        fail($sformatf("busy ring: unfair insertion, %0d against %0d row-dones", low, high));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: virus
+    // -------------------------------------------------------------------------
+
+
+    picture virus_pic[NPORT];
+
+    task feed_virus(picture source);
+      int row;
+      int other;
+      while (feed_on) begin
+        for (int t = 0; t < NPORT; t++) begin
+          while (wr_q[t].size() < 24) begin
+            row = virus_pic[t].rows_queued;
+            queue_rows(virus_pic[t], row);
+            void'(queue_done(t, virus_pic[t], row, chance(30)));
+          end
+          other = (t + 4) % NPORT;
+          while (cmd_q[t].size() < 4) begin
+            if (chance(85))
+              void'(queue_random_fetch(t, 0, source, 8, 0));
+            else if (chance(70))
+              void'(queue_fetch(t, 2, urand(0, 7), urand(0, 60), urand(1, 8), urand(1, 4), 0));
+            else
+              void'(queue_fetch(t, 2, 0, virus_pic[other].rows_queued, 1, 1, 0));
+          end
+        end
+        wait_edges(1);
+      end
+
+      // rows for every fetch still waiting on a watermark
+      for (int t = 0; t < NPORT; t++) begin
+        row = virus_pic[t].rows_queued + 4;
+        queue_rows(virus_pic[t], row);
+        void'(queue_done(t, virus_pic[t], row, 1'b0));
+      end
+    endtask
+
+    task checked_round(int writer, int id, int slot);
+      picture p;
+      p = new_picture(id, 15, 31, 0, writer);
+      table_write(p, 8'hFF, slot);
+      queue_picture(p, 4, 30);
+      for (int t = 0; t < NPORT; t++)
+        for (int n = 0; n < 3; n++)
+          void'(queue_random_fetch(t, slot, p, 8, 0));
+      wait_idle(20000);
+    endtask
+
+    task run_virus();
+      picture  source;
+      realtime start_ns;
+      realtime end_ns;
+      real     fwd_rate;
+      real     rsp_rate;
+      real     ref_rate;
+      real     wr_rate;
+      real     ring_busy;
+      for (int s = 0; s < NSLICE; s++) begin
+        slc_credits[s] = 15;
+        slc_lat_min[s] = 4;
+        slc_lat_max[s] = 6;
+      end
+      start_block();
+
+      // data checked before the window
+      checked_round(1, 8, 1);
+
+      // scratch pictures: one source for every fetch, one written by each core
+      source = new_picture(9, 255, 255, 37, -1);
+      table_write(source, 8'hFF, 0);
+      release_now(0, source, 255);
+      for (int t = 0; t < NPORT; t++) begin
+        virus_pic[t]         = new_picture(t, 4095, 7, 1, t);
+        virus_pic[t].checked = 1'b0;
+        table_write(virus_pic[t], 1 << ((t + 4) % NPORT), 2);
+        release_now(t, virus_pic[t], 63);
+        virus_pic[t].rows_queued = 64;
+      end
+      wait_idle(3000);
+
+      // every gate open, every port busy
+      data_unchecked = 1'b1;
+      ctrl_write(1'b1, 3);
+      $display("virus: cg_open set by the APB write that completed at cycle %0d", apb_done_cyc);
+      for (int t = 0; t < NPORT; t++)
+        wr_gap_pct[t] = 60;
+      feed_on = 1'b1;
+      fork
+        feed_virus(source);
+      join_none
+      wait_edges(200);
+      clear_stats();
+      stat_on  = 1'b1;
+      start_ns = $realtime;
+      wait_edges(VIRUS_EDGES);
+      end_ns   = $realtime;
+      stat_on  = 1'b0;
+      feed_on  = 1'b0;
+      wait_edges(2);
+      wait_idle(30000);
+      for (int t = 0; t < NPORT; t++)
+        wr_gap_pct[t] = 0;
+      ctrl_write(1'b0, 3);
+      wait_edges(20);
+      data_unchecked = 1'b0;
+
+      // data checked after the window, on fully written words
+      partial_pct = 0;
+      checked_round(6, 10, 3);
+
+      // rates in the window
+      fwd_rate  = real'(sum8(stat_fwd)) / real'(NSLICE * stat_edges);
+      rsp_rate  = real'(sum8(stat_rsp)) / real'(NSLICE * stat_edges);
+      ref_rate  = real'(sum8(stat_ref)) / real'(NPORT * stat_edges);
+      wr_rate   = real'(sum8(stat_wr)) / real'(NPORT * stat_edges);
+      ring_busy = real'(sum8(stat_done)) * 8.0 / real'(NPORT * stat_edges);
+      $display("virus: forward %.3f, response %.3f, reference %.3f, write %.3f per port per cycle, ring slots busy %.2f",
+               fwd_rate, rsp_rate, ref_rate, wr_rate, ring_busy);
+      for (int t = 0; t < NPORT; t++)
+        if (stat_cmd[t] == 0 || stat_wr[t] == 0 || stat_done[t] == 0 || stat_ref[t] == 0)
+          fail($sformatf("virus: core %0d idle on a port in the window (cmd %0d wr %0d done %0d ref %0d)",
+                         t, stat_cmd[t], stat_wr[t], stat_done[t], stat_ref[t]));
+      if (fwd_rate < 0.5)
+        fail($sformatf("virus: forward rate %.3f per port per cycle, below 0.5", fwd_rate));
+      if (rsp_rate < 0.4)
+        fail($sformatf("virus: response rate %.3f per port per cycle, below 0.4", rsp_rate));
+      $display("FIGURE virus_start_ns %.3f", start_ns);
+      $display("FIGURE virus_end_ns %.3f", end_ns);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: limits
+    // -------------------------------------------------------------------------
+
+    task run_limits();
+      picture r;
+      picture edge_pic;
+      picture tall;
+      picture wide;
+      picture unready;
+      picture held;
+      picture many;
+      longint base_reads;
+      longint base_words;
+      longint most;
+      int     stall;
+      int     longest;
+      slc_credits[6] = 1;
+      slc_credits[7] = 15;
+      start_block();
+      r = new_picture(0, 127, 63, 0, -1);
+      table_write(r, 8'hFF, 0);
+      release_now(0, r, 127);
+      edge_pic = new_picture(1, 20, 21, 0, 1);
+      table_write(edge_pic, 8'hFF, 1);
+      tall      = new_picture(2, 4095, 7, 1, -1);
+      tall.base = 28'hFFF_F830;
+      table_write(tall, 8'hFF, 2);
+      wide = new_picture(3, 3, 2039, 255, -1);
+      table_write(wide, 8'hFF, 3);
+      unready = new_picture(4, 31, 7, 0, 7);
+      table_write(unready, 8'b0000_0001, 4);
+      wait_idle(3000);
+
+      // fetch queue full of commands that are not ready
+      for (int n = 0; n < 20; n++)
+        void'(queue_fetch(0, 4, 0, n, 1, 1, 0));
+      wait_edges(150);
+      $display("limits: core 0 holds %0d waiting commands, cmd_ready %0d", cmd_out[0].size(), bus.cmd_ready[0]);
+      if (cmd_out[0].size() != FQ_DEPTH || bus.cmd_ready[0])
+        fail($sformatf("core 0 accepted %0d commands that are not ready (cmd_ready %0d), expected %0d",
+                       cmd_out[0].size(), bus.cmd_ready[0], FQ_DEPTH));
+      queue_picture(unready, 8, 30);
+      wait_idle(10000);
+
+      // reorder buffer full while ref_ready is low
+      ref_ready_pct[2] = 0;
+      base_reads = reads_arrived[2];
+      base_words = words_taken[2];
+      for (int n = 0; n < 6; n++)
+        void'(queue_fetch(2, 0, 8 * n, 3 * n, 8, 2, 0));
+      wait_edges(200);
+      most = reads_arrived[2] - base_reads;
+      $display("limits: core 2 has %0d reads outstanding with ref_ready low", most);
+      if (words_taken[2] != base_words)
+        fail("core 2 took a word while ref_ready was low");
+      if (most < ROB_DEPTH || most > ROB_DEPTH + 2)
+        fail($sformatf("core 2 issued %0d reads with ref_ready low, expected %0d to %0d", most, ROB_DEPTH, ROB_DEPTH + 2));
+      ref_ready_pct[2] = 100;
+      wait_idle(5000);
+
+      // write buffer full while every slice withholds credits
+      held = new_picture(5, 15, 7, 0, 4);
+      table_write(held, 8'b0010_0000, 5);
+      for (int s = 0; s < NSLICE; s++)
+        slc_withhold[s] = 1'b1;
+      queue_picture(held, 16, 0);
+      stall   = 0;
+      longest = 0;
+      for (int n = 0; n < 200; n++) begin
+        wait_edges(1);
+        stall = (bus.wr_valid_d[4] && !bus.wr_ready[4]) ? stall + 1 : 0;
+        if (stall > longest)
+          longest = stall;
+      end
+      $display("limits: core 4 wr_ready low for %0d cycles while slices withhold credits", longest);
+      if (longest < 100)
+        fail($sformatf("core 4 write port stalled only %0d cycles with every slice withholding credits", longest));
+      for (int s = 0; s < NSLICE; s++)
+        slc_withhold[s] = 1'b0;
+      void'(queue_fetch(5, 5, 0, 0, 8, 16, 0));
+      wait_idle(5000);
+
+      // 63 bursts of one epoch without acknowledgement
+      many = new_picture(6, 71, 7, 0, 5);
+      table_write(many, 8'b0100_0000, 6);
+      bursts_max[5] = 0;
+      for (int s = 0; s < NSLICE; s++)
+        slc_ack_hold[s] = 1'b1;
+      for (int row = 0; row <= 71; row++)
+        queue_burst(5, many.line_of(row, 0), row % 8, 1, 1'b1, 1'b0);
+      many.rows_queued = 72;
+      void'(queue_done(5, many, 71, 1'b0));
+      wait_edges(300);
+      $display("limits: core 5 reached %0d outstanding bursts, %0d flits still queued", bursts_max[5], wr_q[5].size());
+      if (bursts_max[5] != MAX_EPOCH_BURSTS || wr_q[5].size() == 0)
+        fail($sformatf("core 5 reached %0d bursts without acknowledgement, expected the limit %0d", bursts_max[5], MAX_EPOCH_BURSTS));
+      for (int s = 0; s < NSLICE; s++)
+        slc_ack_hold[s] = 1'b0;
+      void'(queue_fetch(6, 6, 0, 0, 8, 16, 0));
+      wait_idle(10000);
+
+      // largest blocks, through the slice with one credit and the one with 15
+      void'(queue_fetch(7, 0, urand(0, 56), urand(0, 64), 8, 64, 0));
+      wait_idle(20000);
+
+      // bottom and right edges: the target clamps to the last row
+      queue_rows(edge_pic, 19);
+      void'(queue_done(1, edge_pic, 19, 1'b0));
+      base_words = words_taken[3];
+      void'(queue_fetch(3, 1, 0, 15, 2, 4, 0));
+      void'(queue_fetch(3, 1, 20, 18, 4, 8, 0));
+      wait_edges(200);
+      if (cmd_out[3].size() != 2 || words_taken[3] != base_words)
+        fail("fetch near the bottom edge returned before the last row was released");
+      queue_rows(edge_pic, 20);
+      void'(queue_done(1, edge_pic, 20, 1'b1));
+      void'(queue_fetch(3, 1, 21, 20, 1, 1, 0));
+      void'(queue_fetch(3, 1, 0, 0, 8, 64, 0));
+      void'(queue_fetch(4, 1, 16, 10, 8, 20, 0));
+      wait_idle(10000);
+
+      // row 4095, a line address that wraps, and the last word column
+      release_now(2, tall, 4095);
+      void'(queue_fetch(4, 2, 0, 4090, 8, 16, 0));
+      void'(queue_fetch(4, 2, 7, 4095, 1, 1, 0));
+      void'(queue_fetch(5, 2, 0, 4064, 8, 32, 0));
+      void'(queue_fetch(5, 2, 0, 1990, 8, 20, 0));
+      release_now(3, wide, 3);
+      void'(queue_fetch(6, 3, 2040, 0, 8, 4, 0));
+      void'(queue_fetch(6, 3, 2047, 3, 1, 1, 0));
+      void'(queue_fetch(7, 3, 2032, 1, 8, 3, 0));
+      wait_idle(10000);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: reuse
+    // -------------------------------------------------------------------------
+
+    // a cleared id starts a new picture object in every slot that names it
+    task clear_id(int id, bit expect_err);
+      picture cleared[$];
+      apb_write(A_WM_CLEAR, 32'(id), expect_err);
+      if (expect_err)
+        return;
+      foreach (pics[i])
+        if (pics[i].live && pics[i].id == id && pics[i] != zero_pic)
+          cleared.push_back(pics[i]);
+      foreach (cleared[i])
+        clear_after_race(cleared[i], 64'h7FFF_FFFF_FFFF_FFFF);
+    endtask
+
+    task run_reuse();
+      picture      a;
+      picture      b;
+      picture      c;
+      picture      d;
+      picture      stream;
+      logic [31:0] status;
+      logic [31:0] rdata;
+      bit          err;
+      int          row;
+      int          held_slice;
+      int          returned;
+      int          refused;
+      int          accepted_all;
+      int          accepted_none;
+      longint      race_start;
+      start_block();
+
+      // picture A, id 5, written by core 0 and read by the other tiles
+      a = new_picture(5, 15, 15, 0, 0);
+      table_write(a, 8'hFE, 0);
+      queue_picture(a, 4, 30);
+      for (int t = 1; t < NPORT; t++)
+        for (int n = 0; n < 3; n++)
+          void'(queue_random_fetch(t, 0, a, 8, 0));
+      wait_idle(10000);
+
+      // retire, clear, reassign: B takes A's id and lines
+      a.live = 1'b0;
+      apb_write(A_WM_CLEAR, 32'd5);
+      b       = new_picture(5, 15, 15, a.pitch, 0);
+      b.base  = a.base;
+      table_write(b, 8'hFE, 1);
+      for (int t = 1; t < NPORT; t++) begin
+        void'(queue_fetch(t, 1, 0, 0, 2, 16, 0));
+        void'(queue_fetch(t, 1, 4, 0, 1, 1, 0));
+      end
+      wait_edges(200);
+      for (int t = 1; t < NPORT; t++)
+        if (cmd_out[t].size() != 2 || ref_cur[t] != null)
+          fail($sformatf("tile %0d fetch of the reused id returned before the new picture's first row-done", t));
+      queue_picture(b, 3, 30);
+      wait_idle(10000);
+
+      // clear refused while a row-done waits for its acknowledgement
+      c = new_picture(6, 15, 7, 0, 2);
+      table_write(c, 8'b0000_1000, 0);
+      queue_rows(c, 3);
+      void'(queue_done(2, c, 3, 1'b0));
+      wait_idle(3000);
+      held_slice = slice_of(c.line_of(4, 0));
+      slc_ack_hold[held_slice] = 1'b1;
+      queue_rows(c, 4);
+      void'(queue_done(2, c, 4, 1'b0));
+      wait_edges(60);
+      if (!pending_done(2))
+        fail("row-done of row 4 not accepted");
+      else if (done_pend[2].row != 4)
+        fail("row-done of row 4 not accepted");
+      apb_expect(A_STATUS, 32'h0000_0040);
+      clear_id(6, 1'b1);
+      void'(queue_fetch(3, 0, 0, 0, 1, 1, 0));
+      wait_until_returned(3, 500);
+      slc_ack_hold[held_slice] = 1'b0;
+      wait_idle(3000);
+      apb_expect(A_STATUS, 32'h0);
+      clear_id(6, 1'b0);
+
+      // clear refused while row-dones of the id circulate
+      stream = new_picture(7, 4095, 7, 1, 4);
+      for (int k = 1; k <= 80; k++)
+        void'(queue_done(4, stream, k, 1'b0));
+      wait_edges(30);
+      apb_read(A_STATUS, status);
+      if (status != 32'h0000_0080)
+        fail($sformatf("STATUS %08h with row-dones of id 7 on the ring, expected 00000080", status));
+      clear_id(7, 1'b1);
+      wait_idle(3000);
+      apb_expect(A_STATUS, 32'h0);
+      clear_id(7, 1'b0);
+
+      // clear racing a row-done: every tile must agree on the outcome
+      d = new_picture(8, 4095, 7, 1, 6);
+      table_write(d, 8'hFF, 2);
+      row = 10;
+      release_now(6, d, row);
+      wait_idle(3000);
+      refused       = 0;
+      accepted_all  = 0;
+      accepted_none = 0;
+      for (int offset = 0; offset <= 42; offset += 6) begin
+        row += 2;
+        for (int t = 0; t < NPORT; t++)
+          void'(queue_fetch(t, 2, t, row - ctrl_margin, 1, 1, 0));
+        wait_edges(20);
+        race_start = bus.cyc;
+        fork
+          begin
+            apb_xfer(1'b1, A_WM_CLEAR, 32'd8, rdata, err);
+          end
+          begin
+            wait_edges(offset);
+            release_now(6, table_pic[6][2], row);
+          end
+        join
+        if (!err) begin
+          foreach (pics[i])
+            if (pics[i].live && pics[i].id == 8)
+              d = pics[i];
+          clear_after_race(d, race_start);
+        end
+        wait_edges(100);
+        returned = 0;
+        for (int t = 0; t < NPORT; t++)
+          if (cmd_out[t].size() == 0 && cmd_q[t].size() == 0 && cmd_cur[t] == null)
+            returned++;
+        if (returned != 0 && returned != NPORT)
+          fail($sformatf("clear racing a row-done (offset %0d): %0d of %0d tiles released the fetch", offset, returned, NPORT));
+        if (err && returned != NPORT)
+          fail($sformatf("refused clear (offset %0d) left %0d of %0d tiles without the row", offset, NPORT - returned, NPORT));
+        if (err)
+          refused++;
+        else if (returned == NPORT)
+          accepted_all++;
+        else
+          accepted_none++;
+        if (returned == 0) begin
+          row += 1;
+          release_now(6, table_pic[6][2], row);
+        end
+        wait_idle(3000);
+      end
+      $display("reuse: clear racing a row-done: %0d refused, %0d accepted with the row in every tile, %0d with the row in none",
+               refused, accepted_all, accepted_none);
+    endtask
+
+    // The bench follows a clear that the block accepted with a new picture
+    // object for the id. In a race the row-done may reach the tiles after the
+    // clear, so releases from the race's start are carried over.
+    function void clear_after_race(picture old, longint race_start);
+      picture fresh;
+      fresh         = new_picture(old.id, old.last_row, old.last_word, old.pitch, old.writer);
+      fresh.base    = old.base;
+      fresh.checked = old.checked;
+      old.live      = 1'b0;
+      for (int t = 0; t < NPORT; t++) begin
+        foreach (cmd_out[t][i])
+          if (!cmd_out[t][i].started && cmd_out[t][i].pic == old)
+            cmd_out[t][i].pic = fresh;
+        foreach (done_q[t][i])
+          if (done_q[t][i].pic == old)
+            done_q[t][i].pic = fresh;
+        if (done_cur[t] != null)
+          if (done_cur[t].pic == old)
+            done_cur[t].pic = fresh;
+        if (pending_done(t))
+          if (done_pend[t].pic == old)
+            done_pend[t].pic = fresh;
+      end
+      foreach (old.rel_rows[i])
+        if (old.rel_cycles[i] >= race_start)
+          release_rows(fresh, old.rel_rows[i], old.rel_cycles[i]);
+      for (int t = 0; t < NPORT; t++)
+        for (int k = 0; k < 16; k++)
+          if (table_pic[t][k] == old)
+            table_pic[t][k] = fresh;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Run: apb
+    // -------------------------------------------------------------------------
+
+    task run_apb();
+      logic [31:0] value;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] rdata;
+      logic [11:0] addr;
+      logic [11:0] unmapped[$];
+      bit          err;
+      picture      p;
+      picture      q;
+      picture      m;
+      fetch_cmd    timed;
+      longint      due;
+      start_block();
+
+      // reset values
+      apb_expect(A_ID, ID_VALUE);
+      apb_expect(A_CTRL, 32'h0000_0030);
+      apb_expect(A_STATUS, 32'h0);
+      apb_expect(A_BASE_LO, 32'h0);
+      apb_expect(A_BASE_HI, 32'h0);
+      apb_expect(A_BASE_WRITE, 32'h0);
+      apb_expect(A_WM_CLEAR, 32'h0);
+
+      // writable fields read back, other bits read as 0
+      repeat (6) begin
+        value = rand32();
+        apb_write(A_CTRL, value);
+        apb_expect(A_CTRL, value & 32'h0000_00F1);
+      end
+      apb_write(A_CTRL, 32'h0000_0030);
+      repeat (4) begin
+        low  = rand32();
+        high = rand32();
+        apb_write(A_BASE_LO, low);
+        apb_write(A_BASE_HI, high);
+        apb_expect(A_BASE_LO, low);
+        apb_expect(A_BASE_HI, high & 32'h7FFF_FFFF);
+      end
+
+      // read-only registers keep their value
+      apb_xfer(1'b1, A_ID, 32'hFFFF_FFFF, rdata, err);
+      apb_expect(A_ID, ID_VALUE);
+      apb_xfer(1'b1, A_STATUS, 32'hFFFF_FFFF, rdata, err);
+      apb_expect(A_STATUS, 32'h0);
+
+      // unmapped addresses end with pslverr, read 0 and change nothing
+      low  = 32'h1234_5678;
+      high = 32'h0765_4321;
+      apb_write(A_BASE_LO, low);
+      apb_write(A_BASE_HI, high);
+      unmapped = '{12'h00C, 12'h01C, 12'h024, 12'h028, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC};
+      repeat (6) begin
+        addr = 12'(rand32()) & 12'hFFC;
+        if (addr > 12'h020)
+          unmapped.push_back(addr);
+      end
+      foreach (unmapped[i]) begin
+        apb_expect(unmapped[i], 32'h0, 1'b1);
+        apb_write(unmapped[i], rand32(), 1'b1);
+      end
+      apb_expect(A_ID, ID_VALUE);
+      apb_expect(A_CTRL, 32'h0000_0030);
+      apb_expect(A_BASE_LO, low);
+      apb_expect(A_BASE_HI, high);
+
+      // a base table write applies to the named tile only
+      p = new_picture(1, 15, 31, 0, -1);
+      q = new_picture(2, 15, 31, 0, -1);
+      table_write(q, 8'hFF, 3);
+      table_write(p, 8'b0000_0100, 3);
+      release_now(0, p, 15);
+      release_now(1, q, 15);
+      wait_idle(2000);
+      for (int t = 0; t < NPORT; t++)
+        void'(queue_fetch(t, 3, t, t, 4, 4, 0));
+      wait_idle(3000);
+
+      // the entry is in use from the 8th cycle after the write completes
+      apb_write(A_BASE_WRITE, {25'h0, 3'd5, 4'd3});
+      table_pic[5][3] = p;
+      due   = apb_done_cyc + 8;
+      timed = queue_fetch(5, 3, 0, 0, 8, 4, due);
+      void'(queue_fetch(4, 3, 0, 0, 8, 4, due));
+      wait_idle(3000);
+      if (timed.accept_cycle != due)
+        fail($sformatf("timed fetch accepted at cycle %0d, not at the 8th cycle %0d", timed.accept_cycle, due));
+
+      // margin: the target row is the bottom row plus the margin, clamped
+      ctrl_write(1'b0, 0);
+      m = new_picture(4, 40, 7, 0, 3);
+      table_write(m, 8'hFF, 4);
+      release_now(3, m, 5);
+      wait_idle(2000);
+      void'(queue_fetch(0, 4, 0, 5, 1, 1, 0));
+      wait_idle(2000);
+      ctrl_write(1'b0, 2);
+      void'(queue_fetch(0, 4, 0, 4, 1, 1, 0));
+      wait_edges(100);
+      if (cmd_out[0].size() != 1)
+        fail("fetch with margin 2 returned before its target row");
+      release_now(3, m, 6);
+      wait_idle(2000);
+      ctrl_write(1'b0, 15);
+      void'(queue_fetch(1, 4, 0, 30, 1, 1, 0));
+      release_now(3, m, 39);
+      wait_edges(100);
+      if (cmd_out[1].size() != 1)
+        fail("fetch with margin 15 returned before the last row");
+      release_now(3, m, 40);
+      wait_idle(2000);
+      ctrl_write(1'b0, 3);
+
+      // a clear at idle is accepted, and fetches on the id wait again
+      apb_expect(A_STATUS, 32'h0);
+      clear_id(4, 1'b0);
+      void'(queue_fetch(2, 4, 0, 0, 1, 1, 0));
+      wait_edges(100);
+      if (cmd_out[2].size() != 1)
+        fail("fetch on a cleared id returned before a new row-done");
+      release_now(3, table_pic[2][4], 3);
+      wait_idle(2000);
+      void'(queue_fetch(2, 3, 0, 0, 1, 1, 0));
+      wait_idle(2000);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: resets
+    // -------------------------------------------------------------------------
+
+    logic [31:0] staged_lo    = 32'h0;
+    int          presetn_case = -1;
+
+    task traffic_round(bit wait_done);
+      picture p;
+      longint when;
+      p = new_picture(fresh_id, urand(6, 14), urand(7, 23), 0, urand(0, NPORT - 1));
+      fresh_id++;
+      table_write(p, 8'hFF, 1);
+      queue_picture(p, 4, 30);
+      for (int t = 0; t < NPORT; t++) begin
+        when = bus.cyc;
+        for (int n = 0; n < 3; n++) begin
+          when = when + urand(0, 60);
+          void'(queue_random_fetch(t, 1, p, 8, when));
+        end
+      end
+      if (wait_done)
+        wait_idle(20000);
+    endtask
+
+    function bit reads_at_every_slice();
+      bit found;
+      for (int s = 0; s < NSLICE; s++) begin
+        found = 1'b0;
+        foreach (spend[s][i])
+          if (!spend[s][i].is_ack)
+            found = 1'b1;
+        foreach (sbuf_flit[s][i])
+          if (sbuf_flit[s][i][79:78] == K_READ)
+            found = 1'b1;
+        if (!found)
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // shown in the first cycle after rst_n ends, through the zero entries
+    function void first_cycle_traffic();
+      for (int t = 0; t < NPORT; t++)
+        void'(queue_fetch(t, 0, 0, 0, 1, 1, 0));
+      queue_burst(0, 28'h000_0055, 0, 1, 1'b1, 1'b0);
+      void'(queue_done(0, zero_pic, 0, 1'b0));
+    endfunction
+
+    task reset_with_first_cycle(int length);
+      for (int s = 0; s < NSLICE; s++)
+        slc_skew[s] = urand(0, 4);
+      enter_core_reset();
+      first_cycle_traffic();
+      wait_edges(length - 1);
+      bus.rst_n_d = 1'b1;
+      apply_inputs();
+    endtask
+
+    task presetn_in_transfer(int k, logic [31:0] new_value);
+      logic [31:0] value;
+      bit          err;
+      bit          done;
+      apb_read(A_BASE_LO, staged_lo);
+      presetn_case = k;
+      while (apb_lock)
+        @(posedge bus.pclk);
+      apb_lock = 1'b1;
+      @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      bus.apb_psel_d    = 1'b1;
+      bus.apb_penable_d = 1'b0;
+      bus.apb_pwrite_d  = 1'b1;
+      bus.apb_paddr_d   = A_BASE_LO;
+      bus.apb_pwdata_d  = new_value;
+      apply_inputs();
+      done        = 1'b0;
+      for (int cycle = 0; cycle < k; cycle++) begin
+        @(negedge bus.pclk);
+        if (bus.apb_psel_d && bus.apb_penable_d && bus.apb_pready)
+          done = 1'b1;
+        @(posedge bus.pclk);
+        #(APB_DRIVE_NS);
+        if (done) begin
+          bus.apb_psel_d    = 1'b0;
+          bus.apb_penable_d = 1'b0;
+          apply_inputs();
+        end else begin
+          bus.apb_penable_d = 1'b1;
+          apply_inputs();
+        end
+      end
+
+      // presetn within pclk cycle k of the transfer, then an access in the
+      // first pclk cycle after it ends
+      #(0.5);
+      bus.presetn_d     = 1'b0;
+      bus.apb_psel_d    = 1'b0;
+      bus.apb_penable_d = 1'b0;
+      apply_inputs();
+      repeat (4) @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      bus.presetn_d = 1'b1;
+      apply_inputs();
+      apb_xfer_now(1'b0, A_BASE_LO, 32'h0, value, err);
+      apb_lock = 1'b0;
+      if (err)
+        fail($sformatf("first APB access after presetn in cycle %0d ended with pslverr", k));
+      if (value != staged_lo && value != new_value)
+        fail($sformatf("BASE_LO reads %08h after presetn in cycle %0d of its write, expected %08h or %08h",
+                       value, k, staged_lo, new_value));
+      apb_expect(A_BASE_LO, value);
+      staged_lo = value;
+    endtask
+
+    task rst_during_apb(int offset);
+      logic [31:0] rdata;
+      logic [31:0] value;
+      bit          err;
+      int          cycles;
+      fork
+        begin
+          apb_xfer(1'b1, A_CTRL, 32'h0000_0050, rdata, err);
+          cycles = apb_cycles;
+        end
+        begin
+          wait_edges(offset);
+          for (int s = 0; s < NSLICE; s++)
+            slc_skew[s] = urand(0, 4);
+          core_reset(16);
+        end
+      join
+      wait_edges(24);
+      apb_read(A_CTRL, value);
+      if (cycles > APB_MAX_CYCLES)
+        fail($sformatf("APB write meeting a core reset at offset %0d took %0d pclk cycles", offset, cycles));
+      if (value != 32'h30)
+        fail($sformatf("CTRL reads %08h after a core reset at offset %0d of its write (pslverr %0d)", value, offset, err));
+      if (value != 32'h30)
+        apb_write(A_CTRL, 32'h0000_0030);
+    endtask
+
+    task run_resets();
+      logic [31:0] rdata;
+      logic [31:0] value;
+      bit          err;
+      bit          first_err;
+      int          length;
+      longint      start;
+      noise_in_reset = 1'b1;
+
+      // random start state, both resets at their minimum lengths
+      for (int s = 0; s < NSLICE; s++)
+        slc_skew[s] = urand(0, 4);
+      wait_edges(2);
+      fork
+        apb_reset(4);
+      join_none
+      first_cycle_traffic();
+      wait_edges(14);
+      bus.rst_n_d = 1'b1;
+      apply_inputs();
+      wait_idle(3000);
+      zero_pic.live = 1'b0;
+
+      // rst_n alone in mid-traffic, with reads outstanding at every slice
+      for (int s = 0; s < NSLICE; s++) begin
+        slc_lat_min[s] = 10;
+        slc_lat_max[s] = 12;
+      end
+      traffic_round(1'b0);
+      start = bus.cyc;
+      while (!reads_at_every_slice()) begin
+        wait_edges(1);
+        if (bus.cyc - start > 5000) begin
+          fail("no cycle with reads outstanding at every slice");
+          break;
+        end
+      end
+      $display("resets: rst_n in mid-traffic at cycle %0d with reads at every slice", bus.cyc);
+      reset_with_first_cycle(16);
+      wait_idle(3000);
+      zero_pic.live = 1'b0;
+      for (int s = 0; s < NSLICE; s++) begin
+        slc_lat_min[s] = 4;
+        slc_lat_max[s] = 12;
+      end
+      traffic_round(1'b1);
+
+      // presetn alone in each pclk cycle of an APB write, with core traffic
+      apb_write(A_BASE_LO, 32'h0);
+      staged_lo = 32'h0;
+      length    = apb_cycles;
+      $display("resets: an APB write takes %0d pclk cycles", length);
+      traffic_round(1'b0);
+      for (int k = 0; k <= length + 1; k++)
+        presetn_in_transfer(k, 32'hA5A5_0000 + 32'(k));
+      wait_idle(20000);
+
+      // rst_n alone in each clk cycle of an APB write
+      for (int offset = 2; offset <= (length + 1) * 5; offset++)
+        rst_during_apb(offset);
+      zero_pic.live = 1'b0;
+
+      // APB accesses during a long rst_n end in their 3rd cycle with pslverr
+      bus.rst_n_d = 1'b0;
+      apply_inputs();
+      start = bus.cyc;
+      repeat (4) @(posedge bus.pclk);
+      apb_xfer(1'b0, A_CTRL, 32'h0, rdata, err);
+      if (!err || apb_cycles != 3 || rdata != 32'h0)
+        fail($sformatf("APB read during rst_n: pslverr %0d, prdata %08h, %0d pclk cycles", err, rdata, apb_cycles));
+      apb_xfer(1'b1, A_CTRL, 32'h0000_0051, rdata, err);
+      if (!err || apb_cycles != 3)
+        fail($sformatf("APB write during rst_n: pslverr %0d after %0d pclk cycles", err, apb_cycles));
+      wait_edges(1);
+      while (bus.cyc - start < 16)
+        wait_edges(1);
+      bus.rst_n_d = 1'b1;
+      apply_inputs();
+      wait_edges(40);
+      apb_expect(A_CTRL, 32'h0000_0030);
+      zero_pic.live = 1'b0;
+
+      // both resets together, then an access in the first cycle after each
+      bus.presetn_d = 1'b0;
+      apply_inputs();
+      enter_core_reset();
+      first_cycle_traffic();
+      fork
+        begin
+          wait_edges(15);
+          bus.rst_n_d = 1'b1;
+          apply_inputs();
+        end
+        begin
+          repeat (4) @(posedge bus.pclk);
+          #(APB_DRIVE_NS);
+          bus.presetn_d  = 1'b1;
+          apply_inputs();
+          apb_lock = 1'b1;
+          apb_xfer_now(1'b1, A_BASE_LO, 32'hC0DE_0001, rdata, first_err);
+          apb_lock = 1'b0;
+        end
+      join
+      wait_edges(40);
+      apb_read(A_BASE_LO, value);
+      if (value != (first_err ? 32'h0 : 32'hC0DE_0001))
+        fail($sformatf("BASE_LO %08h after the first access following both resets (pslverr %0d)", value, first_err));
+      wait_idle(3000);
+      zero_pic.live = 1'b0;
+
+      // an APB access in the first pclk cycle after rst_n alone ends
+      reset_with_first_cycle(16);
+      @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      apb_lock = 1'b1;
+      apb_xfer_now(1'b1, A_BASE_LO, 32'hC0DE_0002, rdata, first_err);
+      apb_lock = 1'b0;
+      if (first_err && apb_cycles != 3)
+        fail($sformatf("refused APB access after rst_n took %0d pclk cycles", apb_cycles));
+      wait_edges(40);
+      apb_read(A_BASE_LO, value);
+      if (value != (first_err ? 32'h0 : 32'hC0DE_0002))
+        fail($sformatf("BASE_LO %08h after the first access following rst_n (pslverr %0d)", value, first_err));
+      wait_idle(3000);
+      zero_pic.live = 1'b0;
+
+      // traffic after every reset, data checked
+      traffic_round(1'b1);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Main
+    // -------------------------------------------------------------------------
+
+    task main();
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "smoke";
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("period_ns=%f", period_ns));
+      void'($value$plusargs("max_cycles=%d", max_cycles));
+      trace = $test$plusargs("trace");
+      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+      repeat (4)
+        void'(rand32());
+
+      for (int t = 0; t < NPORT; t++) begin
+        cmd_seq[t]         = 0;
+        next_cmd_id[t]     = 0;
+        wr_seq[t]          = 0;
+        wr_acc_seq[t]      = 0;
+        last_addr_seq[t]   = 0;
+        bursts_max[t]      = 0;
+        reads_arrived[t]   = 0;
+        words_taken[t]     = 0;
+        cmds_done[t]       = 0;
+        first_read_edge[t] = -1;
+        last_rsp_edge[t]   = -1;
+        ref_edge_probe[t]  = -1;
+        bus.cmd_valid_d[t]       = 1'b0;
+        bus.cmd_data_d[t]        = '0;
+        bus.done_valid_d[t]      = 1'b0;
+        bus.done_data_d[t]       = '0;
+        bus.wr_valid_d[t]        = 1'b0;
+        bus.wr_data_d[t]         = '0;
+        bus.ref_ready_d[t]       = 1'b0;
+        apply_inputs();
+        for (int k = 0; k < 3; k++)
+          ready_seen[t][k] = 1'b0;
+      end
+      for (int s = 0; s < NSLICE; s++) begin
+        bus.fwd_credit_d[s] = 1'b0;
+        bus.rsp_valid_d[s]  = 1'b0;
+        bus.rsp_data_d[s]   = '0;
+        apply_inputs();
+      end
+      set_defaults();
+      reset_models();
+      clear_stats();
+
+      $display("run %s, seed %0d, clk %.3f ns, pclk phase %.3f ns", test_name, seed, period_ns, bus.pclk_phase_ns);
+      fork
+        run_engine();
+        run_apb_monitor();
+      join_none
+
+      case (test_name)
+        "smoke":      run_smoke();
+        "random":     run_random();
+        "throughput": run_throughput();
+        "virus":      run_virus();
+        "limits":     run_limits();
+        "reuse":      run_reuse();
+        "resets":     run_resets();
+        "apb":        run_apb();
+        "ring":       run_ring();
+        "latency":    run_latency();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("run %s finished at cycle %0d", test_name, bus.cyc);
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
