@@ -11,8 +11,18 @@
     "rtl/dxb_tile.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dxb_tb",
     "files": [
@@ -28,6 +38,9 @@
       "rtl/dxb_apb.v",
       "rtl/dxb_regs.v",
       "rtl/dxb_top.v",
+      "tb/dxb_tb_pkg.sv",
+      "tb/dxb_tb_if.sv",
+      "tb/dxb_tb_bench_pkg.sv",
       "tb/dxb_tb.sv"
     ],
     "inc": [],
@@ -51,7 +64,18 @@
   "model": "model/dxb_ref.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/dxb_tile/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dxb_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

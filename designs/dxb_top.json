@@ -24,14 +24,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dxb_tb",
-    "files": ["tb/dxb_tb.sv"],
+    "files": [
+      "tb/dxb_tb_pkg.sv",
+      "tb/dxb_tb_if.sv",
+      "tb/dxb_tb_bench_pkg.sv",
+      "tb/dxb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,9 +73,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dxb_ref.py",
-  "macros": ["dxb_tile"],
+  "macros": [
+    "dxb_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/dxb_top/func.sdc"]},
-  "goal": {"figure": "bench_flits_per_port", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dxb_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flits_per_port",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
