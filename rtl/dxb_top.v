@@ -277,8 +277,8 @@ module dxb_top (
   // Configuration bus and row-done status
   // --------------------------------------------------------------------------
 
-  // One register stage on the way to the tiles, because the bus spans the
-  // whole row of tiles.
+  // One register stage on the way to the tiles and the crossbars, because
+  // the bus and the crossbars' gate enables span the whole row of tiles.
   reg         tile_cfg_valid;
   reg  [1:0]  tile_cfg_op;
   reg  [2:0]  tile_cfg_port;
@@ -707,7 +707,7 @@ module dxb_top (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .cg_open    (regs_cg_open),
+    .cg_open    (tile_cg_open),
     .in_valid   (tile_fwd_valid),
     .in_dest    (tile_fwd_dest),
     .in_flit    (tile_fwd_flit),
@@ -721,7 +721,7 @@ module dxb_top (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .cg_open   (regs_cg_open),
+    .cg_open   (tile_cg_open),
     .in_valid  (slice_rsp_valid),
     .in_data   (slice_rsp_data),
     .in_credit (slice_rsp_credit),

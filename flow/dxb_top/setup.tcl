@@ -1,0 +1,94 @@
+# ============================================================================
+# setup.tcl : dxb_top implementation settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design_name  dxb_top
+set rtl_dir      [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set rtl_modules  {
+  dxb_top dxb_apb dxb_regs
+  dxb_xbar_fwd dxb_xbar_rsp dxb_xbar_inbuf dxb_xbar_relay dxb_xbar_half
+  dxb_xbar_arb dxb_xbar_port
+  dxb_gated_register dxb_clock_gate dxb_sync dxb_clock_mux
+}
+set rtl_files    [lmap module $rtl_modules {file join $rtl_dir $module.v}]
+set rtl_params   {}
+
+set sdc_func     constraints/dxb_top/func.sdc
+set sdc_shift    constraints/dxb_top/shift.sdc
+set clock_port   clk
+set clock_period 943
+
+# ----------------------------------------------------------------------------
+# Hardened tile
+# ----------------------------------------------------------------------------
+
+# The tile enters the top as its abstract and its timing views
+set tile_views    [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/dxb_tile/views"}]
+set tile_master   dxb_tile
+set tile_lef      $tile_views/dxb_tile.lef
+set tile_lib_slow $tile_views/dxb_tile_slow.lib
+set tile_lib_fast $tile_views/dxb_tile_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Logic maps to RVT. Placement repair may move critical cells to LVT or SLVT.
+set vt_list       {R L SL}
+set synth_vt_list {R}
+set synth_corner  SS
+
+# DFFHQx4 has no scan twin, and flops, gates and latches stay off SLVT
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+  DFF*_SL SDF*_SL DHL*_SL DLL*_SL ICG*_SL
+}
+set synth_dont_use [concat $dont_use {SDF* ICG*}]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site          asap7sc7p5t
+set row_height    0.27
+set tap_cell      TAPCELL_ASAP7_75t_R
+set tap_distance  25
+set core_margin   0.54
+
+# Tile t sits at tile_x0 + t * tile_pitch. Both are multiples of 0.576 um,
+# so every copy meets the M3, M5 and M7 tracks at the same offset.
+set die_width     590.0
+set tile_x0       10.368
+set tile_pitch    72.0
+set max_channel   10.0
+set tile_y        4.05
+set strip_height  70.0
+set tile_halo_x   1.08
+set tile_halo_y   0.54
+
+set pin_hor_layer M4
+set pin_ver_layer M5
+set min_route_layer M1
+set max_route_layer M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_enable   scan_en
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density  0.60
+set place_max_phi  1.02
+set derate_early   0.95
+set derate_late    1.05
+set setup_margin   0
+set max_slvt_share 0.28
