@@ -1,0 +1,98 @@
+# ============================================================================
+# Makefile : Dobrich-XBAR implementation flow
+# ============================================================================
+
+THREADS  ?= 8
+BUILD    ?= build
+FLOW_LIB := flow/lib
+
+export FLOW_HOME THREADS
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE synth-tile floorplan-tile place-tile image-tile check-tile early-tile
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of one of its inputs changes. Its stamp
+# (.sha) is rewritten only then, and the stage's output depends on the stamp.
+setting = $(shell tclsh $(FLOW_LIB)/setting.tcl $(1) $(2))
+
+synth_inputs = $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/platform.tcl \
+  flow/$(1)/setup.tcl $(call setting,$(1),rtl_files)
+
+floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(FLOW_LIB)/floorplan.tcl \
+  $(FLOW_LIB)/floorplan_util.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/common.tcl \
+  $(FLOW_LIB)/platform.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+  $(call setting,$(1),sdc_func)
+
+place_inputs = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB)/place.tcl \
+  $(FLOW_LIB)/report.tcl $(FLOW_LIB)/floorplan_util.tcl $(FLOW_LIB)/scan.tcl \
+  $(FLOW_LIB)/common.tcl $(FLOW_LIB)/platform.tcl flow/$(1)/setup.tcl \
+  $(call setting,$(1),sdc_func)
+
+$(BUILD)/%/1_synth.sha: FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call synth_inputs,$*)
+
+$(BUILD)/%/2_floorplan.sha: $(BUILD)/%/1_synth.v FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call floorplan_inputs,$*)
+
+$(BUILD)/%/3_place.sha: $(BUILD)/%/2_floorplan.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call place_inputs,$*)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+stage_env = BLOCK_DIR=flow/$* OUT_DIR=$(@D)
+openroad  = openroad -no_init -no_splash -exit
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
+	@mkdir -p $(@D)/reports
+	$(stage_env) yosys -q -l $(@D)/1_synth.log -c $(FLOW_LIB)/synth.tcl
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sha
+	$(stage_env) $(openroad) -log $(@D)/2_floorplan.log $(FLOW_LIB)/floorplan.tcl
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sha
+	$(stage_env) $(openroad) -log $(@D)/3_place.log $(FLOW_LIB)/place.tcl
+
+# Headless picture of a placed block
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb $(FLOW_LIB)/image.tcl
+	$(stage_env) QT_QPA_PLATFORM=offscreen $(openroad) -log $(@D)/3_place_image.log \
+	  $(FLOW_LIB)/image.tcl
+
+synth-%: $(BUILD)/%/1_synth.v ;
+floorplan-%: $(BUILD)/%/2_floorplan.odb ;
+place-%: $(BUILD)/%/3_place.odb ;
+image-%: $(BUILD)/%/3_place.png ;
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Floorplan and scan targets of a placed block
+check-%: $(BUILD)/%/3_place.odb
+	BLOCK_DIR=flow/$* OUT_DIR=$(BUILD)/$* $(openroad) flow/check_floorplan.tcl
+
+# Constraints and taps of a placed block against the specification's limits
+early-%: $(BUILD)/%/3_place.odb
+	signoff run signoff/$*.toml --early $<
+
+# ----------------------------------------------------------------------------
+# Port tile
+# ----------------------------------------------------------------------------
+synth-tile: synth-dxb_tile
+floorplan-tile: floorplan-dxb_tile
+place-tile: place-dxb_tile
+image-tile: image-dxb_tile
+check-tile: check-dxb_tile
+early-tile: early-dxb_tile
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+-include flow/dxb_top/top.mk

@@ -1,0 +1,78 @@
+# ============================================================================
+# func.sdc : dxb_tile functional mode constraints
+# ============================================================================
+
+# Times in ps and loads in fF, the units of the ASAP7 Liberty
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+# 5% on-chip variation, early and late, on cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan shift off. The tile has no use for test_mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+# Every input is driven by a buffer of the top, clock included
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# South outputs drive the port buffers of the south strip, north outputs a
+# first cell of the crossbar strip up to 20 um away
+set_load 2 [get_ports {core_cmd_ready core_done_ready core_wr_ready core_ref_valid core_ref_data[*]}]
+set_load 4 [get_ports {xb_fwd_* ring_out_* done_hold[*] scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+set core_inputs  [get_ports {core_cmd_valid core_cmd_data[*] core_done_valid core_done_data[*]
+                             core_wr_valid core_wr_data[*] core_ref_ready}]
+set core_outputs [get_ports {core_cmd_ready core_done_ready core_wr_ready core_ref_valid core_ref_data[*]}]
+set top_inputs   [get_ports {xb_fwd_credit[*] xb_rsp_valid xb_rsp_data[*] cfg_* rst_n port_id[*] test_mode scan_in[*]}]
+set top_outputs  [get_ports {xb_fwd_valid xb_fwd_dest[*] xb_fwd_flit[*] ring_out_* done_hold[*] scan_out[*]}]
+set ring_inputs  [get_ports {ring_in_*}]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Core ports: the top's 330 ps outside the block, its port buffer and wire
+# in the south strip (35 ps) and the offset of the tile's mean arrival from
+# the block's (15 ps)
+set_input_delay  {*}$outside -max 380 $core_inputs
+set_input_delay  {*}$outside -min 0   $core_inputs
+set_output_delay {*}$outside -max 380 $core_outputs
+set_output_delay {*}$outside -min 0   $core_outputs
+
+# Registered at both ends: the tile keeps 215 ps from the pin to its edge
+# register and 180 ps from its register to the pin, the top the rest
+set_input_delay  {*}$outside -max 700 $top_inputs
+set_input_delay  {*}$outside -min 0   $top_inputs
+set_output_delay {*}$outside -max 735 $top_outputs
+set_output_delay {*}$outside -min 0   $top_outputs
+
+# Ring: the neighbour's slot register and up to 210 um of top wiring
+set_input_delay  {*}$outside -max 550 $ring_inputs
+set_input_delay  {*}$outside -min 0   $ring_inputs

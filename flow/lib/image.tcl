@@ -1,0 +1,20 @@
+# ============================================================================
+# image.tcl : picture of the placed block
+# ============================================================================
+
+source flow/lib/platform.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+set out_dir $::env(OUT_DIR)
+
+read_lef $tech_lef
+foreach lef [cell_lefs $vt_list] {
+  read_lef $lef
+}
+read_db $out_dir/3_place.odb
+
+# Drawn without a window, which takes an absolute path. The supply straps
+# are hidden so the cells show.
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 1000}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file normalize $out_dir/3_place.png]
