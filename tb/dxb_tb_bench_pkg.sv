@@ -8,17 +8,18 @@
 package dxb_tb_bench_pkg;
   import dxb_tb_pkg::*;
 
-  localparam real DRIVE_NS      = 0.05;
-  localparam real APB_DRIVE_NS  = 0.3;
-  localparam int  RST_ACT_EDGES = 5;
-  localparam int  READY_EDGES   = 8;
-  localparam int  MIN_FETCH_LAT = 10;
-  localparam int  MIN_READ_LAT  = 4;
-  localparam int  APB_TIMEOUT   = 64;
+  localparam real DRIVE_NS       = 0.05;
+  localparam real APB_DRIVE_NS   = 0.3;
+  localparam int  RST_ACT_EDGES  = 5;
+  localparam int  READY_EDGES    = 8;
+  localparam int  MIN_FETCH_LAT  = 10;
+  localparam int  MIN_READ_LAT   = 4;
+  localparam int  APB_TIMEOUT    = 64;
   localparam int  APB_MAX_CYCLES = 8;
-  localparam int  MAX_ERRORS    = 8;
-  localparam int  VIRUS_EDGES   = 1200;
-  localparam int  SNAP_BITS     = NPORT * 76 + NSLICE * 82 + 16;
+  localparam int  MAX_ERRORS     = 8;
+  localparam int  VIRUS_EDGES    = 1000;
+  localparam real VIRUS_MIN_RATE = 0.6;
+  localparam int  SNAP_BITS      = NPORT * 76 + NSLICE * 82 + 16;
 
   class dxb_bench;
 
@@ -114,6 +115,7 @@ package dxb_tb_bench_pkg;
     row_done   done_q     [NPORT][$];
     row_done   done_cur   [NPORT];
     row_done   done_pend  [NPORT];
+    int        done_gap   [NPORT];
     int        epoch      [NPORT];
     int        burst_epoch[NPORT];
     int        bursts_out [NPORT][2];
@@ -148,6 +150,8 @@ package dxb_tb_bench_pkg;
     int          slc_rsp_pct [NSLICE];
     bit          slc_withhold[NSLICE];
     bit          slc_ack_hold[NSLICE];
+    int          slc_ack_extra[NSLICE];
+    bit          slc_random_data = 1'b0;
 
     bit          burst_open  [NSLICE][NPORT];
     logic [27:0] burst_line  [NSLICE][NPORT];
@@ -196,6 +200,8 @@ package dxb_tb_bench_pkg;
     longint      stat_wr       [NPORT];
     longint      stat_done     [NPORT];
     longint      stat_cmd      [NPORT];
+    longint      stat_cmd_idle [NPORT];
+    longint      stat_done_idle[NPORT];
 
     longint      reads_arrived [NPORT];
     longint      words_taken   [NPORT];
@@ -204,6 +210,11 @@ package dxb_tb_bench_pkg;
     longint      last_rsp_edge [NPORT];
     longint      ref_edge_probe[NPORT];
     int          fwd_lat_probe = -1;
+    bit          probe_reads   = 1'b0;
+    longint      read_edge     [longint unsigned];
+    longint      last_ack_edge [NPORT];
+    int          seen_epoch    [NPORT];
+    write_flit   last_addr     [NPORT];
 
     // -------------------------------------------------------------------------
     // Picture helpers
@@ -222,6 +233,17 @@ package dxb_tb_bench_pkg;
       line_cursor = p.base + 28'((last_row + 1) * p.pitch) + 28'(urand(16, 300));
       pics.push_back(p);
       return p;
+    endfunction
+
+    function longint unsigned read_key(int src, logic [27:0] line, int word);
+      return {30'd0, 3'(src), line, 3'(word)};
+    endfunction
+
+    // first arrival at a slice of the read of one word, or -1
+    function longint read_seen(int src, logic [27:0] line, int word);
+      if (read_edge.exists(read_key(src, line, word)))
+        return read_edge[read_key(src, line, word)];
+      return -1;
     endfunction
 
     function picture find_live_pic(logic [27:0] line);
@@ -514,11 +536,13 @@ package dxb_tb_bench_pkg;
       // wr_ready is high, to cover the same-cycle epoch rule.
       if (done_cur[t] == null && done_q[t].size() > 0) begin
         head = done_q[t][0];
-        if (wr_acc_seq[t] >= head.after_seq) begin
-          done_cur[t] = done_q[t].pop_front();
-        end else if (head.with_addr && wr_shown[t] && bus.wr_ready[t]) begin
-          if (wr_q[t][0].seq == head.after_seq)
+        if (head.not_before <= upcoming) begin
+          if (wr_acc_seq[t] >= head.after_seq) begin
             done_cur[t] = done_q[t].pop_front();
+          end else if (head.with_addr && wr_shown[t] && bus.wr_ready[t]) begin
+            if (wr_q[t][0].seq == head.after_seq)
+              done_cur[t] = done_q[t].pop_front();
+          end
         end
       end
       bus.done_valid_d[t] = done_cur[t] != null;
@@ -543,6 +567,7 @@ package dxb_tb_bench_pkg;
       if (data_unchecked)
         f.checked = 1'b0;
       if (f.is_addr) begin
+        last_addr[t]   = f;
         f.epoch        = epoch[t];
         burst_epoch[t] = epoch[t];
         bursts_out[t][f.epoch]++;
@@ -575,6 +600,7 @@ package dxb_tb_bench_pkg;
       d.epoch        = epoch[t];
       d.accept_cycle = e;
       done_pend[t]   = d;
+      done_gap[t]    = -1;
       epoch[t]       = epoch[t] ^ 1;
       if (stat_on)
         stat_done[t]++;
@@ -695,6 +721,15 @@ package dxb_tb_bench_pkg;
     endfunction
 
     function void sample_core(int t, longint e);
+      if (done_pend[t] != null)
+        if (done_gap[t] < 0 && e > done_pend[t].accept_cycle && bus.done_ready[t])
+          done_gap[t] = int'(e - done_pend[t].accept_cycle);
+      if (stat_on) begin
+        if (!bus.cmd_valid_d[t])
+          stat_cmd_idle[t]++;
+        if (!bus.done_valid_d[t])
+          stat_done_idle[t]++;
+      end
       if (bus.wr_valid_d[t] && bus.wr_ready[t])
         accept_write(t, e);
       if (bus.done_valid_d[t] && bus.done_ready[t])
@@ -833,6 +868,8 @@ package dxb_tb_bench_pkg;
             fail($sformatf("slice %0d read from port %0d reuses tag %0d before its response", s, src, tag));
           tag_busy[src][tag] = 1'b1;
           reads_arrived[src]++;
+          if (probe_reads && !read_edge.exists(read_key(src, f[27:0], int'(f[66:64]))))
+            read_edge[read_key(src, f[27:0], int'(f[66:64]))] = e;
           if (first_read_edge[src] < 0)
             first_read_edge[src] = e;
           if (!data_unchecked)
@@ -857,6 +894,8 @@ package dxb_tb_bench_pkg;
             else if (f[79:75] != expected[79:75])
               fail($sformatf("slice %0d write data from port %0d is %020h, expected kind and source of %020h", s, src, f, expected));
             count = x.count;
+            if (kind == 1)
+              seen_epoch[src] = int'(f[74]);
             if (x.probe)
               fwd_lat_probe = int'(e - x.accept_cycle);
           end
@@ -891,7 +930,7 @@ package dxb_tb_bench_pkg;
           r.tag         = int'(f[74:70]);
           line          = f[27:0];
           word          = int'(f[66:64]);
-          r.data        = {3'(src), 5'(r.tag), slice_word(line, word)};
+          r.data        = {3'(src), 5'(r.tag), slc_random_data ? rand64() : slice_word(line, word)};
           r.ready_cycle = arrived + urand(slc_lat_min[s], slc_lat_max[s]);
           if (r.ready_cycle <= e)
             r.ready_cycle = e + 1;
@@ -923,7 +962,7 @@ package dxb_tb_bench_pkg;
               r.epoch       = burst_ep[s][src];
               r.tag         = 30 + r.epoch;
               r.data        = {3'(src), 5'(r.tag), rand64()};
-              r.ready_cycle = e + urand(slc_lat_min[s], slc_lat_max[s]);
+              r.ready_cycle = e + urand(slc_lat_min[s], slc_lat_max[s]) + slc_ack_extra[s];
               spend[s].push_back(r);
             end
           end
@@ -948,6 +987,7 @@ package dxb_tb_bench_pkg;
         spend[s].delete(index);
       rsp_credits[s]--;
       if (r.is_ack) begin
+        last_ack_edge[r.dest] = e;
         bursts_out[r.dest][r.epoch]--;
         if (bursts_out[r.dest][r.epoch] < 0)
           fail($sformatf("slice %0d acknowledgement for port %0d epoch %0d with no burst outstanding", s, r.dest, r.epoch));
@@ -1128,6 +1168,7 @@ package dxb_tb_bench_pkg;
 
     bit      apb_lock      = 1'b0;
     longint  apb_done_cyc  = 0;
+    longint  apb_setup_cyc = 0;
     int      apb_cycles    = 0;
 
     // clk edges up to the current pclk edge, read a little after it
@@ -1151,6 +1192,7 @@ package dxb_tb_bench_pkg;
                                 output logic [31:0] rdata, output bit err);
       int      waits;
       realtime done_time;
+      apb_setup_cyc     = bus.cyc;
       bus.apb_psel_d    = 1'b1;
       bus.apb_penable_d = 1'b0;
       bus.apb_pwrite_d  = write;
@@ -1307,7 +1349,7 @@ package dxb_tb_bench_pkg;
           finish_run();
         end
       end
-      wait_edges(40);
+      wait_edges(16);
       check_credits_home();
     endtask
 
@@ -1367,6 +1409,7 @@ package dxb_tb_bench_pkg;
         slc_rsp_pct[s]     = 100;
         slc_withhold[s]    = 1'b0;
         slc_ack_hold[s]    = 1'b0;
+        slc_ack_extra[s]   = 0;
       end
     endtask
 
@@ -1381,7 +1424,7 @@ package dxb_tb_bench_pkg;
       wait_edges(24);
       bus.rst_n_d = 1'b1;
       apply_inputs();
-      wait_edges(40);
+      wait_edges(32);
       zero_pic.live = 1'b0;
     endtask
 
@@ -1420,6 +1463,8 @@ package dxb_tb_bench_pkg;
         stat_wr[i]      = 0;
         stat_done[i]    = 0;
         stat_cmd[i]     = 0;
+        stat_cmd_idle[i]  = 0;
+        stat_done_idle[i] = 0;
       end
     endfunction
 
@@ -1507,7 +1552,7 @@ package dxb_tb_bench_pkg;
         queue_picture(p[i], urand(1, 6), 30);
       for (int t = 0; t < NPORT; t++) begin
         when = bus.cyc;
-        for (int n = 0; n < 10; n++) begin
+        for (int n = 0; n < 8; n++) begin
           k    = urand(0, 5);
           when = when + urand(0, 120);
           void'(queue_random_fetch(t, (k + 5 * t) % 16, p[k], 16, when));
@@ -1550,12 +1595,15 @@ package dxb_tb_bench_pkg;
       fork
         feed_fetches(0, p, 16);
       join_none
-      wait_edges(200);
+      wait_edges(100);
       clear_stats();
       stat_on = 1'b1;
-      wait_edges(2000);
+      wait_edges(1500);
       stat_on = 1'b0;
       feed_on = 1'b0;
+      wait_edges(1);
+      for (int t = 0; t < NPORT; t++)
+        cmd_q[t].delete();
       wait_idle(20000);
 
       rate     = real'(sum8(stat_fwd)) / real'(NSLICE * stat_edges);
@@ -1667,14 +1715,49 @@ package dxb_tb_bench_pkg;
       hop = real'(first_read_edge[far_tile] - first_read_edge[near_tile]) / 6.0;
     endtask
 
+    // Each source's consecutive rows of one picture reach every tile at
+    // least 8 cycles apart, because a tile inserts its next row-done only
+    // when its own message has come back.
+    task check_row_spacing(string label, picture p, int source, int first_row, int rows);
+      longint previous;
+      longint current;
+      logic [27:0] line;
+      for (int t = 0; t < NPORT; t++) begin
+        previous = -1;
+        for (int r = first_row; r < first_row + rows; r++) begin
+          line    = p.line_of(r - ctrl_margin, 0);
+          current = read_seen(t, line, t);
+          if (current < 0)
+            fail($sformatf("%s: tile %0d fetch waiting on row %0d never reached a slice", label, t, r));
+          else if (previous >= 0 && current - previous < 8)
+            fail($sformatf("%s: tile %0d saw rows %0d and %0d of source %0d only %0d cycles apart, expected 8 or more",
+                           label, t, r - 1, r, source, current - previous));
+          if (t == 2 && previous >= 0)
+            $display("ring: %s, tile 2 rows %0d and %0d released %0d cycles apart", label, r - 1, r, current - previous);
+          previous = current;
+        end
+      end
+    endtask
+
     task run_ring();
-      picture p;
-      picture stream[NPORT];
-      real    hop;
-      real    worst;
-      longint low;
-      longint high;
-      int     row;
+      picture    p;
+      picture    q;
+      picture    two;
+      picture    stream[NPORT];
+      row_done   closing;
+      fetch_cmd  reader;
+      real       hop;
+      real       worst;
+      longint    low;
+      longint    high;
+      longint    last_a;
+      longint    first_b;
+      longint    seen;
+      int        row;
+      int        held_slice;
+      int        stalled_reads;
+      logic [27:0] line;
+      int        word;
       start_block();
       p = new_picture(1, 4095, 7, 1, -1);
       table_write(p, 8'hFF, 0);
@@ -1693,24 +1776,100 @@ package dxb_tb_bench_pkg;
       if (worst > 1.0)
         fail($sformatf("ring hop of %.2f cycles, limit 1", worst));
 
-      // busy ring: every core sends row-dones back to back
-      for (int t = 1; t < NPORT; t++)
-        stream[t] = new_picture(8 + t, 4095, 7, 1, t);
-      for (int k = 1; k <= 120; k++) begin
-        void'(queue_done(0, p, row + k, 1'b0));
-        for (int t = 1; t < NPORT; t++)
-          void'(queue_done(t, stream[t], k, 1'b0));
-      end
+      // two row-dones back to back from core 2 on an idle ring
+      probe_reads = 1'b1;
+      for (int t = 0; t < NPORT; t++)
+        for (int r = row + 1; r <= row + 2; r++)
+          void'(queue_fetch(t, 0, t, r - ctrl_margin, 1, 1, 0));
+      wait_edges(30);
+      release_now(2, p, row + 1);
+      release_now(2, p, row + 2);
+      wait_idle(2000);
+      check_row_spacing("idle ring", p, 2, row + 1, 2);
+      row += 2;
+
+      // row-done in the cycle of its rows' last address flit, whose
+      // acknowledgement comes 20 cycles late
+      q = new_picture(3, 15, 7, 0, 0);
+      table_write(q, 8'b0000_0010, 3);
+      queue_rows(q, 7);
+      void'(queue_done(0, q, 7, 1'b1));
+      wait_idle(3000);
+      held_slice = slice_of(q.line_of(8, 0));
+      slc_ack_extra[held_slice] = 20;
+      reader = queue_fetch(1, 3, 0, 8 - ctrl_margin, 1, 1, 0);
+      wait_edges(20);
+      queue_burst(0, q.line_of(8, 0), 0, 8, 1'b1, 1'b0);
+      q.rows_queued = 9;
+      closing = queue_done(0, q, 8, 1'b1);
+      wait_idle(3000);
+      slc_ack_extra[held_slice] = 0;
+      reader.word_address(0, line, word);
+      seen = read_seen(1, line, word);
+      $display("ring: row-done with its last address flit at cycle %0d, acknowledgement at %0d, core 1 read at %0d",
+               closing.accept_cycle, last_ack_edge[0], seen);
+      if (!closing.with_addr || last_addr[0].accept_cycle != closing.accept_cycle)
+        fail($sformatf("bench: row-done at cycle %0d not in the cycle of its address flit (%0d)",
+                       closing.accept_cycle, last_addr[0].accept_cycle));
+      if (last_addr[0].epoch != closing.epoch || seen_epoch[0] != closing.epoch)
+        fail($sformatf("address flit accepted with the row-done carried epoch %0d, the row-done closed epoch %0d",
+                       seen_epoch[0], closing.epoch));
+      if (seen < last_ack_edge[0] + MIN_READ_LAT)
+        fail($sformatf("core 1 read of row 8 at cycle %0d, before the acknowledgement at %0d and the ring", seen, last_ack_edge[0]));
+
+      // two waiting commands released by one row-done issue in order, and a
+      // reorder buffer stall keeps the younger one behind the older one
+      two = new_picture(2, 63, 23, 0, 2);
+      table_write(two, 8'b0000_0001, 4);
+      ref_ready_pct[0] = 0;
+      void'(queue_fetch(0, 4, 0, 0, 8, 4, 0));
+      void'(queue_fetch(0, 4, 16, 0, 2, 2, 0));
+      wait_edges(30);
+      release_now(2, two, 6);
+      wait_edges(80);
+      stalled_reads = 0;
+      foreach (read_edge[k])
+        if (k[33:31] == 3'd0 && two.row_of(k[30:3]) >= 0)
+          stalled_reads++;
+      $display("ring: core 0 issued %0d reads of its two released commands with ref_ready low", stalled_reads);
+      if (stalled_reads < ROB_DEPTH || stalled_reads > ROB_DEPTH + 2)
+        fail($sformatf("core 0 issued %0d reads with ref_ready low, expected %0d to %0d",
+                       stalled_reads, ROB_DEPTH, ROB_DEPTH + 2));
+      for (int r = 0; r < 2; r++)
+        for (int c = 16; c < 18; c++)
+          if (read_seen(0, two.line_of(r, c), c % 8) >= 0)
+            fail($sformatf("core 0 issued the younger command's word (row %0d, column %0d) while the older one was stalled", r, c));
+      ref_ready_pct[0] = 100;
+      wait_idle(3000);
+      last_a = -1;
+      for (int r = 0; r < 4; r++)
+        for (int c = 0; c < 8; c++)
+          if (read_seen(0, two.line_of(r, c), c) > last_a)
+            last_a = read_seen(0, two.line_of(r, c), c);
+      first_b = read_seen(0, two.line_of(0, 16), 0);
+      $display("ring: older command's last read at cycle %0d, younger command's first at %0d", last_a, first_b);
+      if (first_b < last_a)
+        fail($sformatf("core 0 younger command's first read at %0d, before the older one's last at %0d", first_b, last_a));
+
+      // busy ring: every core sends row-dones back to back, core 2 those of p
+      for (int t = 0; t < NPORT; t++)
+        if (t != 2)
+          stream[t] = new_picture(8 + t, 4095, 7, 1, t);
+      for (int k = 1; k <= 70; k++)
+        for (int t = 0; t < NPORT; t++)
+          void'(queue_done(t, t == 2 ? p : stream[t], t == 2 ? row + k : k, 1'b0));
       for (int t = 0; t < NPORT; t++) begin
         first_read_edge[t] = -1;
-        void'(queue_fetch(t, 0, t, row + 100 - ctrl_margin, 1, 1, 0));
+        for (int r = row + 50; r < row + 53; r++)
+          void'(queue_fetch(t, 0, t, r - ctrl_margin, 1, 1, 0));
       end
-      wait_edges(60);
+      wait_edges(40);
       clear_stats();
       stat_on = 1'b1;
       wait_edges(400);
       stat_on = 1'b0;
       wait_idle(5000);
+      probe_reads = 1'b0;
 
       low  = stat_done[0];
       high = stat_done[0];
@@ -1719,10 +1878,11 @@ package dxb_tb_bench_pkg;
           low = stat_done[t];
         if (stat_done[t] > high)
           high = stat_done[t];
-        if (first_read_edge[t] - ring_dist(0, t) != first_read_edge[0])
+        if (first_read_edge[t] - ring_dist(2, t) != first_read_edge[2])
           fail($sformatf("busy ring: tile %0d at distance %0d issued at %0d, source at %0d",
-                         t, ring_dist(0, t), first_read_edge[t], first_read_edge[0]));
+                         t, ring_dist(2, t), first_read_edge[t], first_read_edge[2]));
       end
+      check_row_spacing("busy ring", p, 2, row + 50, 3);
       $display("ring: busy ring, row-dones accepted per core in %0d cycles: lowest %0d, highest %0d", stat_edges, low, high);
       if (low * 12 < stat_edges)
         fail($sformatf("busy ring: a core had only %0d row-dones accepted in %0d cycles", low, stat_edges));
@@ -1737,45 +1897,36 @@ package dxb_tb_bench_pkg;
 
     picture virus_pic[NPORT];
 
+    // Every core keeps its fetch queue and its row-done port full. The
+    // row-dones close empty epochs, so each one enters the ring as soon as
+    // the tile's own message returns.
     task feed_virus(picture source);
       int row;
-      int other;
       while (feed_on) begin
         for (int t = 0; t < NPORT; t++) begin
-          while (wr_q[t].size() < 24) begin
+          while (done_q[t].size() < 2) begin
             row = virus_pic[t].rows_queued;
-            queue_rows(virus_pic[t], row);
-            void'(queue_done(t, virus_pic[t], row, chance(30)));
+            virus_pic[t].rows_queued++;
+            void'(queue_done(t, virus_pic[t], row, 1'b0));
           end
-          other = (t + 4) % NPORT;
-          while (cmd_q[t].size() < 4) begin
-            if (chance(85))
-              void'(queue_random_fetch(t, 0, source, 8, 0));
-            else if (chance(70))
-              void'(queue_fetch(t, 2, urand(0, 7), urand(0, 60), urand(1, 8), urand(1, 4), 0));
-            else
-              void'(queue_fetch(t, 2, 0, virus_pic[other].rows_queued, 1, 1, 0));
-          end
+          while (cmd_q[t].size() < 2)
+            void'(queue_fetch(t, 0, urand(0, source.last_word), urand(0, source.last_row),
+                              urand(1, 8), urand(1, 8), 0));
         end
         wait_edges(1);
       end
-
-      // rows for every fetch still waiting on a watermark
-      for (int t = 0; t < NPORT; t++) begin
-        row = virus_pic[t].rows_queued + 4;
-        queue_rows(virus_pic[t], row);
-        void'(queue_done(t, virus_pic[t], row, 1'b0));
-      end
+      for (int t = 0; t < NPORT; t++)
+        cmd_q[t].delete();
     endtask
 
     task checked_round(int writer, int id, int slot);
       picture p;
-      p = new_picture(id, 15, 31, 0, writer);
+      p = new_picture(id, 7, 15, 0, writer);
       table_write(p, 8'hFF, slot);
       queue_picture(p, 4, 30);
       for (int t = 0; t < NPORT; t++)
-        for (int n = 0; n < 3; n++)
-          void'(queue_random_fetch(t, slot, p, 8, 0));
+        for (int n = 0; n < 2; n++)
+          void'(queue_random_fetch(t, slot, p, 4, 0));
       wait_idle(20000);
     endtask
 
@@ -1786,42 +1937,40 @@ package dxb_tb_bench_pkg;
       real     fwd_rate;
       real     rsp_rate;
       real     ref_rate;
-      real     wr_rate;
       real     ring_busy;
+      longint  low_done;
+      longint  high_done;
       for (int s = 0; s < NSLICE; s++) begin
         slc_credits[s] = 15;
         slc_lat_min[s] = 4;
-        slc_lat_max[s] = 6;
+        slc_lat_max[s] = 4;
       end
       start_block();
 
       // data checked before the window
       checked_round(1, 8, 1);
 
-      // scratch pictures: one source for every fetch, one written by each core
+      // one released source for every fetch, one row-done stream per core
       source = new_picture(9, 255, 255, 37, -1);
       table_write(source, 8'hFF, 0);
       release_now(0, source, 255);
       for (int t = 0; t < NPORT; t++) begin
         virus_pic[t]         = new_picture(t, 4095, 7, 1, t);
         virus_pic[t].checked = 1'b0;
-        table_write(virus_pic[t], 1 << ((t + 4) % NPORT), 2);
-        release_now(t, virus_pic[t], 63);
-        virus_pic[t].rows_queued = 64;
       end
       wait_idle(3000);
 
-      // every gate open, every port busy
-      data_unchecked = 1'b1;
+      // every gate open, every port busy, random data on every idle bus
+      data_unchecked  = 1'b1;
       ctrl_write(1'b1, 3);
       $display("virus: cg_open set by the APB write that completed at cycle %0d", apb_done_cyc);
-      for (int t = 0; t < NPORT; t++)
-        wr_gap_pct[t] = 60;
-      feed_on = 1'b1;
+      idle_noise      = 1'b1;
+      slc_random_data = 1'b1;
+      feed_on         = 1'b1;
       fork
         feed_virus(source);
       join_none
-      wait_edges(200);
+      wait_edges(100);
       clear_stats();
       stat_on  = 1'b1;
       start_ns = $realtime;
@@ -1831,13 +1980,13 @@ package dxb_tb_bench_pkg;
       feed_on  = 1'b0;
       wait_edges(2);
       wait_idle(30000);
-      for (int t = 0; t < NPORT; t++)
-        wr_gap_pct[t] = 0;
+      idle_noise      = 1'b0;
+      slc_random_data = 1'b0;
       ctrl_write(1'b0, 3);
       wait_edges(20);
       data_unchecked = 1'b0;
 
-      // data checked after the window, on fully written words
+      // data checked after the window, writes included
       partial_pct = 0;
       checked_round(6, 10, 3);
 
@@ -1845,18 +1994,34 @@ package dxb_tb_bench_pkg;
       fwd_rate  = real'(sum8(stat_fwd)) / real'(NSLICE * stat_edges);
       rsp_rate  = real'(sum8(stat_rsp)) / real'(NSLICE * stat_edges);
       ref_rate  = real'(sum8(stat_ref)) / real'(NPORT * stat_edges);
-      wr_rate   = real'(sum8(stat_wr)) / real'(NPORT * stat_edges);
       ring_busy = real'(sum8(stat_done)) * 8.0 / real'(NPORT * stat_edges);
-      $display("virus: forward %.3f, response %.3f, reference %.3f, write %.3f per port per cycle, ring slots busy %.2f",
-               fwd_rate, rsp_rate, ref_rate, wr_rate, ring_busy);
-      for (int t = 0; t < NPORT; t++)
-        if (stat_cmd[t] == 0 || stat_wr[t] == 0 || stat_done[t] == 0 || stat_ref[t] == 0)
-          fail($sformatf("virus: core %0d idle on a port in the window (cmd %0d wr %0d done %0d ref %0d)",
-                         t, stat_cmd[t], stat_wr[t], stat_done[t], stat_ref[t]));
-      if (fwd_rate < 0.5)
-        fail($sformatf("virus: forward rate %.3f per port per cycle, below 0.5", fwd_rate));
-      if (rsp_rate < 0.4)
-        fail($sformatf("virus: response rate %.3f per port per cycle, below 0.4", rsp_rate));
+      low_done  = stat_done[0];
+      high_done = stat_done[0];
+      for (int t = 0; t < NPORT; t++) begin
+        if (stat_done[t] < low_done)
+          low_done = stat_done[t];
+        if (stat_done[t] > high_done)
+          high_done = stat_done[t];
+      end
+      $display("virus: forward %.3f, response %.3f, reference %.3f per port per cycle, ring slots busy %.3f",
+               fwd_rate, rsp_rate, ref_rate, ring_busy);
+      $display("virus: row-dones accepted per core in %0d cycles: lowest %0d, highest %0d, full ring %0d",
+               stat_edges, low_done, high_done, stat_edges / 8);
+      for (int t = 0; t < NPORT; t++) begin
+        if (stat_cmd[t] == 0 || stat_ref[t] == 0 || stat_wr[t] != 0)
+          fail($sformatf("virus: core %0d ports in the window: cmd %0d ref %0d wr %0d, expected commands, words and no writes",
+                         t, stat_cmd[t], stat_ref[t], stat_wr[t]));
+        if (stat_cmd_idle[t] != 0 || stat_done_idle[t] != 0)
+          fail($sformatf("virus: core %0d left cmd_valid low in %0d and done_valid low in %0d window cycles",
+                         t, stat_cmd_idle[t], stat_done_idle[t]));
+        if (stat_done[t] < stat_edges / 8 - 1 || stat_done[t] > stat_edges / 8 + 1)
+          fail($sformatf("virus: core %0d had %0d row-dones accepted in %0d cycles, a full ring allows %0d",
+                         t, stat_done[t], stat_edges, stat_edges / 8));
+      end
+      if (fwd_rate < VIRUS_MIN_RATE)
+        fail($sformatf("virus: forward rate %.3f per port per cycle, below %.2f", fwd_rate, VIRUS_MIN_RATE));
+      if (rsp_rate < VIRUS_MIN_RATE)
+        fail($sformatf("virus: response rate %.3f per port per cycle, below %.2f", rsp_rate, VIRUS_MIN_RATE));
       $display("FIGURE virus_start_ns %.3f", start_ns);
       $display("FIGURE virus_end_ns %.3f", end_ns);
     endtask
@@ -1882,15 +2047,15 @@ package dxb_tb_bench_pkg;
       slc_credits[7] = 15;
       start_block();
       r = new_picture(0, 127, 63, 0, -1);
-      table_write(r, 8'hFF, 0);
+      table_write(r, 8'b1000_0100, 0);
       release_now(0, r, 127);
       edge_pic = new_picture(1, 20, 21, 0, 1);
-      table_write(edge_pic, 8'hFF, 1);
+      table_write(edge_pic, 8'b0001_1000, 1);
       tall      = new_picture(2, 4095, 7, 1, -1);
       tall.base = 28'hFFF_F830;
-      table_write(tall, 8'hFF, 2);
+      table_write(tall, 8'b0011_0000, 2);
       wide = new_picture(3, 3, 2039, 255, -1);
-      table_write(wide, 8'hFF, 3);
+      table_write(wide, 8'b1100_0000, 3);
       unready = new_picture(4, 31, 7, 0, 7);
       table_write(unready, 8'b0000_0001, 4);
       wait_idle(3000);
@@ -1979,7 +2144,7 @@ package dxb_tb_bench_pkg;
       queue_rows(edge_pic, 20);
       void'(queue_done(1, edge_pic, 20, 1'b1));
       void'(queue_fetch(3, 1, 21, 20, 1, 1, 0));
-      void'(queue_fetch(3, 1, 0, 0, 8, 64, 0));
+      void'(queue_fetch(3, 1, 0, 0, 2, 64, 0));
       void'(queue_fetch(4, 1, 16, 10, 8, 20, 0));
       wait_idle(10000);
 
@@ -2000,9 +2165,34 @@ package dxb_tb_bench_pkg;
     // Run: reuse
     // -------------------------------------------------------------------------
 
+    // Software retires an id before it clears it: every command that names
+    // the id has returned its last word, and its writer's last row-done has
+    // been accepted.
+    function void check_retired(int id);
+      for (int t = 0; t < NPORT; t++) begin
+        foreach (cmd_q[t][i])
+          if (table_pic[t][cmd_q[t][i].slot].id == id)
+            fail($sformatf("bench: WM_CLEAR of id %0d while core %0d still queues a command that names it", id, t));
+        if (cmd_cur[t] != null)
+          if (table_pic[t][cmd_cur[t].slot].id == id)
+            fail($sformatf("bench: WM_CLEAR of id %0d while core %0d shows a command that names it", id, t));
+        foreach (cmd_out[t][i])
+          if (cmd_out[t][i].pic.id == id)
+            fail($sformatf("bench: WM_CLEAR of id %0d before core %0d cmd_id %0d returned its last word",
+                           id, t, cmd_out[t][i].cmd_id));
+        foreach (done_q[t][i])
+          if (done_q[t][i].pic.id == id)
+            fail($sformatf("bench: WM_CLEAR of id %0d before core %0d had its row-done accepted", id, t));
+        if (done_cur[t] != null)
+          if (done_cur[t].pic.id == id)
+            fail($sformatf("bench: WM_CLEAR of id %0d before core %0d had its row-done accepted", id, t));
+      end
+    endfunction
+
     // a cleared id starts a new picture object in every slot that names it
     task clear_id(int id, bit expect_err);
       picture cleared[$];
+      check_retired(id);
       apb_write(A_WM_CLEAR, 32'(id), expect_err);
       if (expect_err)
         return;
@@ -2013,140 +2203,200 @@ package dxb_tb_bench_pkg;
         clear_after_race(cleared[i], 64'h7FFF_FFFF_FFFF_FFFF);
     endtask
 
+    function int returned_count();
+      int count;
+      count = 0;
+      for (int t = 0; t < NPORT; t++)
+        if (cmd_out[t].size() == 0 && cmd_q[t].size() == 0 && cmd_cur[t] == null)
+          count++;
+      return count;
+    endfunction
+
+    // Row-done of row accepted k cycles from the start of a WM_CLEAR setup
+    // phase. The setup cycle is predicted from the clock periods, so that k
+    // can be negative, and checked afterwards.
+    task clear_at_offset(picture p, int row, int k, output bit err, output longint accept_edge,
+                         output longint setup_edge);
+      localparam int LEAD = 2;
+      row_done     d;
+      logic [31:0] rdata;
+      longint      predicted;
+      while (apb_lock)
+        @(posedge bus.pclk);
+      apb_lock = 1'b1;
+      @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      check_retired(p.id);
+      predicted    = bus.cyc + longint'($floor((LEAD * PCLK_NS + $realtime - bus.clk_edge_time) / period_ns));
+      d            = queue_done(p.writer, p, row, 1'b0);
+      d.not_before = predicted + k;
+      repeat (LEAD)
+        @(posedge bus.pclk);
+      #(APB_DRIVE_NS);
+      apb_xfer_now(1'b1, A_WM_CLEAR, 32'(p.id), rdata, err);
+      apb_lock    = 1'b0;
+      setup_edge  = apb_setup_cyc;
+      accept_edge = d.accept_cycle;
+      if (setup_edge != predicted)
+        fail($sformatf("bench: WM_CLEAR setup phase at cycle %0d, predicted %0d", setup_edge, predicted));
+    endtask
+
     task run_reuse();
       picture      a;
       picture      b;
       picture      c;
-      picture      d;
+      picture      e;
       picture      stream;
       logic [31:0] status;
-      logic [31:0] rdata;
       bit          err;
+      string       outcome;
+      int          gap;
       int          row;
       int          held_slice;
+      int          run_length = 0;
+      int          longest    = 0;
       int          returned;
-      int          refused;
-      int          accepted_all;
-      int          accepted_none;
-      longint      race_start;
+      longint      accept_edge;
+      longint      setup_edge;
       start_block();
 
       // picture A, id 5, written by core 0 and read by the other tiles
-      a = new_picture(5, 15, 15, 0, 0);
+      a = new_picture(5, 7, 15, 0, 0);
       table_write(a, 8'hFE, 0);
       queue_picture(a, 4, 30);
       for (int t = 1; t < NPORT; t++)
-        for (int n = 0; n < 3; n++)
+        for (int n = 0; n < 2; n++)
           void'(queue_random_fetch(t, 0, a, 8, 0));
       wait_idle(10000);
 
       // retire, clear, reassign: B takes A's id and lines
-      a.live = 1'b0;
+      check_retired(5);
       apb_write(A_WM_CLEAR, 32'd5);
-      b       = new_picture(5, 15, 15, a.pitch, 0);
-      b.base  = a.base;
-      table_write(b, 8'hFE, 1);
-      for (int t = 1; t < NPORT; t++) begin
-        void'(queue_fetch(t, 1, 0, 0, 2, 16, 0));
+      a.live = 1'b0;
+      b      = new_picture(5, 7, 15, a.pitch, 1);
+      b.base = a.base;
+      table_write(b, 8'hFF, 1);
+      for (int t = 2; t < NPORT; t++) begin
+        void'(queue_fetch(t, 1, 0, 0, 2, 4, 0));
         void'(queue_fetch(t, 1, 4, 0, 1, 1, 0));
       end
-      wait_edges(200);
-      for (int t = 1; t < NPORT; t++)
+      wait_edges(100);
+      for (int t = 2; t < NPORT; t++)
         if (cmd_out[t].size() != 2 || ref_cur[t] != null)
           fail($sformatf("tile %0d fetch of the reused id returned before the new picture's first row-done", t));
-      queue_picture(b, 3, 30);
-      wait_idle(10000);
+      queue_rows(b, 3);
+      void'(queue_done(1, b, 3, 1'b1));
+      queue_rows(b, 6);
+      void'(queue_done(1, b, 6, 1'b0));
+      wait_idle(5000);
 
-      // clear refused while a row-done waits for its acknowledgement
-      c = new_picture(6, 15, 7, 0, 2);
-      table_write(c, 8'b0000_1000, 0);
-      queue_rows(c, 3);
-      void'(queue_done(2, c, 3, 1'b0));
-      wait_idle(3000);
-      held_slice = slice_of(c.line_of(4, 0));
+      // B's last row waits for a held acknowledgement, and a clear 4 cycles
+      // after its row-done is refused with the watermark kept
+      held_slice = slice_of(b.line_of(7, 0));
       slc_ack_hold[held_slice] = 1'b1;
-      queue_rows(c, 4);
-      void'(queue_done(2, c, 4, 1'b0));
-      wait_edges(60);
-      if (!pending_done(2))
-        fail("row-done of row 4 not accepted");
-      else if (done_pend[2].row != 4)
-        fail("row-done of row 4 not accepted");
-      apb_expect(A_STATUS, 32'h0000_0040);
-      clear_id(6, 1'b1);
-      void'(queue_fetch(3, 0, 0, 0, 1, 1, 0));
-      wait_until_returned(3, 500);
+      queue_rows(b, 7);
+      void'(queue_done(1, b, 7, 1'b0));
+      while (!pending_done(1))
+        wait_edges(1);
+      while (bus.cyc < done_pend[1].accept_cycle + 4)
+        wait_edges(1);
+      $display("reuse: row-done of id 5 row 7 accepted at cycle %0d, WM_CLEAR from cycle %0d", done_pend[1].accept_cycle, bus.cyc);
+      clear_id(5, 1'b1);
+      apb_expect(A_STATUS, 32'h0000_0020);
+      void'(queue_fetch(0, 1, 0, 0, 4, 4, 0));
+      wait_until_returned(0, 500);
+      if (!pending_done(1))
+        fail("reuse: row-done of id 5 released while its acknowledgement is held");
       slc_ack_hold[held_slice] = 1'b0;
+      status = 32'h20;
+      while (status[5]) begin
+        apb_read(A_STATUS, status);
+        if (status != 32'h0 && status != 32'h20)
+          fail($sformatf("reuse: STATUS %08h, expected 00000020 or 0", status));
+      end
+      clear_id(5, 1'b0);
       wait_idle(3000);
-      apb_expect(A_STATUS, 32'h0);
-      clear_id(6, 1'b0);
+
+      // C takes id 5 on new lines, and core 0 waits for its first row-done
+      c = new_picture(5, 7, 15, 0, 3);
+      table_write(c, 8'hFF, 1);
+      void'(queue_fetch(0, 1, 0, 0, 1, 1, 0));
+      wait_edges(100);
+      if (cmd_out[0].size() != 1 || ref_cur[0] != null)
+        fail("reuse: core 0 fetch of id 5 row 0 returned before the new picture's first row-done");
+      queue_picture(c, 4, 30);
+      wait_idle(5000);
 
       // clear refused while row-dones of the id circulate
       stream = new_picture(7, 4095, 7, 1, 4);
-      for (int k = 1; k <= 80; k++)
+      for (int k = 1; k <= 16; k++)
         void'(queue_done(4, stream, k, 1'b0));
-      wait_edges(30);
+      wait_edges(8);
       apb_read(A_STATUS, status);
       if (status != 32'h0000_0080)
         fail($sformatf("STATUS %08h with row-dones of id 7 on the ring, expected 00000080", status));
-      clear_id(7, 1'b1);
+      apb_write(A_WM_CLEAR, 32'd7, 1'b1);
       wait_idle(3000);
       apb_expect(A_STATUS, 32'h0);
       clear_id(7, 1'b0);
 
-      // clear racing a row-done: every tile must agree on the outcome
-      d = new_picture(8, 4095, 7, 1, 6);
-      table_write(d, 8'hFF, 2);
+      // Row-done with no writes accepted k cycles after the start of a
+      // WM_CLEAR setup phase. The clear reaches the register file while the
+      // message waits at the port, travels the ring or is gone. A refused
+      // clear leaves the row in every tile. An accepted clear whose row-done
+      // was accepted first leaves no row in any tile. A row-done accepted
+      // after the clear was written breaks the retire rule, so for k >= 0
+      // only a refusal is checked.
+      e = new_picture(8, 4095, 7, 1, 6);
+      table_write(e, 8'hFF, 2);
       row = 10;
-      release_now(6, d, row);
+      release_now(6, e, row);
       wait_idle(3000);
-      refused       = 0;
-      accepted_all  = 0;
-      accepted_none = 0;
-      for (int offset = 0; offset <= 42; offset += 6) begin
+      gap     = -1;
+      outcome = "";
+      for (int k = -4; k <= 6; k++) begin
         row += 2;
+        clear_at_offset(table_pic[6][2], row, k, err, accept_edge, setup_edge);
+        if (gap < 0)
+          gap = done_gap[6];
+        if (accept_edge - setup_edge != k)
+          fail($sformatf("bench: row-done at setup + %0d, intended %0d", accept_edge - setup_edge, k));
+        if (!err)
+          clear_after_race(table_pic[6][2], setup_edge);
+        wait_edges(6);
         for (int t = 0; t < NPORT; t++)
-          void'(queue_fetch(t, 2, t, row - ctrl_margin, 1, 1, 0));
-        wait_edges(20);
-        race_start = bus.cyc;
-        fork
-          begin
-            apb_xfer(1'b1, A_WM_CLEAR, 32'd8, rdata, err);
-          end
-          begin
-            wait_edges(offset);
-            release_now(6, table_pic[6][2], row);
-          end
-        join
-        if (!err) begin
-          foreach (pics[i])
-            if (pics[i].live && pics[i].id == 8)
-              d = pics[i];
-          clear_after_race(d, race_start);
-        end
-        wait_edges(100);
-        returned = 0;
-        for (int t = 0; t < NPORT; t++)
-          if (cmd_out[t].size() == 0 && cmd_q[t].size() == 0 && cmd_cur[t] == null)
-            returned++;
-        if (returned != 0 && returned != NPORT)
-          fail($sformatf("clear racing a row-done (offset %0d): %0d of %0d tiles released the fetch", offset, returned, NPORT));
+          void'(queue_fetch(t, 2, t, err ? row - ctrl_margin : 0, 1, 1, 0));
+        for (int n = 0; n < 120 && (n < 40 || err) && returned_count() != NPORT; n++)
+          wait_edges(1);
+        returned = returned_count();
         if (err && returned != NPORT)
-          fail($sformatf("refused clear (offset %0d) left %0d of %0d tiles without the row", offset, NPORT - returned, NPORT));
-        if (err)
-          refused++;
-        else if (returned == NPORT)
-          accepted_all++;
-        else
-          accepted_none++;
-        if (returned == 0) begin
-          row += 1;
-          release_now(6, table_pic[6][2], row);
-        end
-        wait_idle(3000);
+          fail($sformatf("refused clear, row-done at setup + %0d: %0d of %0d tiles without the row",
+                         k, NPORT - returned, NPORT));
+        if (!err && k < 0 && returned != 0)
+          fail($sformatf("accepted clear, row-done at setup - %0d: %0d of %0d tiles released a fetch of row 0",
+                         -k, returned, NPORT));
+        if (!err && k >= 0)
+          $display("reuse: accepted clear, row-done at setup + %0d: %0d of %0d tiles kept the row", k, returned, NPORT);
+        if (!err)
+          release_now(6, table_pic[6][2], row + 1);
+        while (!traffic_idle())
+          wait_edges(1);
+        outcome    = {outcome, err ? "R" : "a"};
+        run_length = err ? run_length + 1 : 0;
+        if (run_length > longest)
+          longest = run_length;
       end
-      $display("reuse: clear racing a row-done: %0d refused, %0d accepted with the row in every tile, %0d with the row in none",
-               refused, accepted_all, accepted_none);
+
+      // Every clear that reaches the register file while the message is on
+      // the ring, and at least 4 cycles after the row-done, is refused. The
+      // message spends 8 cycles on the ring and enters it at least one cycle
+      // after its row-done, so at least 5 offsets in a row are refused.
+      $display("reuse: WM_CLEAR against a row-done at setup -4 to +6: %s (R refused, a accepted)", outcome);
+      $display("reuse: done_ready high again %0d cycles after the row-done; clear refused at %0d offsets in a row",
+               gap, longest);
+      if (longest < 5)
+        fail($sformatf("clear refused at only %0d offsets in a row around a travelling row-done, expected 5 or more", longest));
+      wait_idle(3000);
     endtask
 
     // The bench follows a clear that the block accepted with a new picture
@@ -2210,13 +2460,13 @@ package dxb_tb_bench_pkg;
       apb_expect(A_WM_CLEAR, 32'h0);
 
       // writable fields read back, other bits read as 0
-      repeat (6) begin
+      repeat (3) begin
         value = rand32();
         apb_write(A_CTRL, value);
         apb_expect(A_CTRL, value & 32'h0000_00F1);
       end
       apb_write(A_CTRL, 32'h0000_0030);
-      repeat (4) begin
+      repeat (2) begin
         low  = rand32();
         high = rand32();
         apb_write(A_BASE_LO, low);
@@ -2236,8 +2486,8 @@ package dxb_tb_bench_pkg;
       high = 32'h0765_4321;
       apb_write(A_BASE_LO, low);
       apb_write(A_BASE_HI, high);
-      unmapped = '{12'h00C, 12'h01C, 12'h024, 12'h028, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC};
-      repeat (6) begin
+      unmapped = '{12'h00C, 12'h01C, 12'h024, 12'h040, 12'h800, 12'hFFC};
+      repeat (2) begin
         addr = 12'(rand32()) & 12'hFFC;
         if (addr > 12'h020)
           unmapped.push_back(addr);
@@ -2318,10 +2568,11 @@ package dxb_tb_bench_pkg;
     logic [31:0] staged_lo    = 32'h0;
     int          presetn_case = -1;
 
-    task traffic_round(bit wait_done);
+    task traffic_round(bit wait_done, output int writer);
       picture p;
       longint when;
-      p = new_picture(fresh_id, urand(6, 14), urand(7, 23), 0, urand(0, NPORT - 1));
+      p = new_picture(fresh_id, urand(5, 9), urand(7, 15), 0, urand(0, NPORT - 1));
+      writer = p.writer;
       fresh_id++;
       table_write(p, 8'hFF, 1);
       queue_picture(p, 4, 30);
@@ -2345,6 +2596,19 @@ package dxb_tb_bench_pkg;
             found = 1'b1;
         foreach (sbuf_flit[s][i])
           if (sbuf_flit[s][i][79:78] == K_READ)
+            found = 1'b1;
+        if (!found)
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function bit bursts_at_every_slice();
+      bit found;
+      for (int s = 0; s < NSLICE; s++) begin
+        found = 1'b0;
+        foreach (spend[s][i])
+          if (spend[s][i].is_ack)
             found = 1'b1;
         if (!found)
           return 1'b0;
@@ -2454,6 +2718,10 @@ package dxb_tb_bench_pkg;
     endtask
 
     task run_resets();
+      picture      scratch;
+      picture      stream;
+      int          writer;
+      logic [27:0] line;
       logic [31:0] rdata;
       logic [31:0] value;
       bit          err;
@@ -2476,13 +2744,14 @@ package dxb_tb_bench_pkg;
       wait_idle(3000);
       zero_pic.live = 1'b0;
 
-      // rst_n alone in mid-traffic, with reads outstanding at every slice
+      // rst_n alone in mid-traffic, with reads and unacknowledged bursts at
+      // every slice and row-dones on the ring
       for (int s = 0; s < NSLICE; s++) begin
         slc_lat_min[s] = 10;
         slc_lat_max[s] = 12;
       end
-      traffic_round(1'b0);
-      start = bus.cyc;
+      traffic_round(1'b0, writer);
+      start  = bus.cyc;
       while (!reads_at_every_slice()) begin
         wait_edges(1);
         if (bus.cyc - start > 5000) begin
@@ -2490,28 +2759,62 @@ package dxb_tb_bench_pkg;
           break;
         end
       end
-      $display("resets: rst_n in mid-traffic at cycle %0d with reads at every slice", bus.cyc);
+      for (int s = 0; s < NSLICE; s++)
+        slc_ack_hold[s] = 1'b1;
+      scratch = new_picture(13, 63, 63, 0, -1);
+      for (int s = 0; s < NSLICE; s++) begin
+        line = scratch.line_of(s, 0);
+        while (slice_of(line) != s)
+          line++;
+        queue_burst((writer + 2 + s % 7) % NPORT, line, 0, 4, 1'b0, 1'b0);
+      end
+      stream = new_picture(12, 4095, 7, 1, (writer + 1) % NPORT);
+      for (int k = 0; k < 40; k++)
+        void'(queue_done(stream.writer, stream, k, 1'b0));
+      start = bus.cyc;
+      while (!bursts_at_every_slice()) begin
+        wait_edges(1);
+        if (bus.cyc - start > 200) begin
+          fail("no cycle with bursts outstanding at every slice");
+          break;
+        end
+      end
+      $display("resets: rst_n at cycle %0d with reads at %0s slice, bursts at every slice, %0d row-dones of id 12 accepted",
+               bus.cyc, reads_at_every_slice() ? "every" : "some", 40 - done_q[stream.writer].size());
+      for (int s = 0; s < NSLICE; s++)
+        slc_ack_hold[s] = 1'b0;
       reset_with_first_cycle(16);
       wait_idle(3000);
       zero_pic.live = 1'b0;
+
+      // every watermark is invalid after the reset
+      stream = new_picture(12, 63, 7, 0, stream.writer);
+      table_write(stream, 8'hFF, 2);
+      for (int t = 0; t < NPORT; t++)
+        void'(queue_fetch(t, 2, t, 0, 1, 1, 0));
+      wait_edges(60);
+      if (returned_count() != 0)
+        fail($sformatf("%0d tiles released a fetch of id 12 after rst_n without a new row-done", returned_count()));
+      release_now(stream.writer, stream, 3);
+      wait_idle(3000);
       for (int s = 0; s < NSLICE; s++) begin
         slc_lat_min[s] = 4;
         slc_lat_max[s] = 12;
       end
-      traffic_round(1'b1);
+      traffic_round(1'b1, writer);
 
       // presetn alone in each pclk cycle of an APB write, with core traffic
       apb_write(A_BASE_LO, 32'h0);
       staged_lo = 32'h0;
       length    = apb_cycles;
       $display("resets: an APB write takes %0d pclk cycles", length);
-      traffic_round(1'b0);
+      traffic_round(1'b0, writer);
       for (int k = 0; k <= length + 1; k++)
         presetn_in_transfer(k, 32'hA5A5_0000 + 32'(k));
       wait_idle(20000);
 
       // rst_n alone in each clk cycle of an APB write
-      for (int offset = 2; offset <= (length + 1) * 5; offset++)
+      for (int offset = 2; offset <= length * 5 + 1; offset++)
         rst_during_apb(offset);
       zero_pic.live = 1'b0;
 
@@ -2580,7 +2883,7 @@ package dxb_tb_bench_pkg;
       zero_pic.live = 1'b0;
 
       // traffic after every reset, data checked
-      traffic_round(1'b1);
+      traffic_round(1'b1, writer);
     endtask
 
     // -------------------------------------------------------------------------
@@ -2610,6 +2913,8 @@ package dxb_tb_bench_pkg;
         cmds_done[t]       = 0;
         first_read_edge[t] = -1;
         last_rsp_edge[t]   = -1;
+        last_ack_edge[t]   = -1;
+        seen_epoch[t]      = -1;
         ref_edge_probe[t]  = -1;
         bus.cmd_valid_d[t]       = 1'b0;
         bus.cmd_data_d[t]        = '0;

@@ -6,14 +6,15 @@
 
 module dxb_xcheck_tb;
 
-  localparam real CLK_HIGH_NS  = 0.471;
-  localparam real CLK_LOW_NS   = 0.472;
-  localparam real PCLK_HALF_NS = 2.0;
+  localparam real CLK_HIGH_NS   = 0.471;
+  localparam real CLK_LOW_NS    = 0.472;
+  localparam real PCLK_HALF_NS  = 2.0;
   localparam real PCLK_PHASE_NS = 1.3;
-  localparam      RST_CYCLES   = 16;
-  localparam      PRST_CYCLES  = 4;
-  localparam      RUN_CYCLES   = 300;
-  localparam      MAX_REPORTS  = 20;
+  localparam      RST_CYCLES    = 16;
+  localparam      PRST_CYCLES   = 4;
+  localparam      QUIET_CYCLE   = 5;
+  localparam      RUN_CYCLES    = 300;
+  localparam      MAX_REPORTS   = 20;
 
   // --------------------------------------------------------------------------
   // Design ports
@@ -281,6 +282,7 @@ module dxb_xcheck_tb;
   reg     apb_check;
   integer unknown_count;
   integer sample_count;
+  integer early_unknown;
 
   task check_bits(input [8*16-1:0] name, input [7:0] value);
     integer b;
@@ -306,6 +308,12 @@ module dxb_xcheck_tb;
       end
     end
   endtask
+
+  // Outputs must be unknown before reset, or the run is not four-state
+  always @(negedge clk) begin
+    if (rst_n === 1'bx && (^{cmd_ready, done_ready, wr_ready, ref_valid, fwd_valid, rsp_credit}) === 1'bx)
+      early_unknown = early_unknown + 1;
+  end
 
   always @(negedge clk) begin
     if (core_check) begin
@@ -340,18 +348,22 @@ module dxb_xcheck_tb;
     apb_check     = 1'b0;
     unknown_count = 0;
     sample_count  = 0;
+    early_unknown = 0;
 
     repeat (4) @(negedge clk);
     rst_n   = 1'b0;
     presetn = 1'b0;
 
+    // The synchronized reset reaches the tiles 4 cycles after rst_n falls,
+    // and the clk outputs must be low from then on, inputs still unknown.
     fork
       begin
-        repeat (RST_CYCLES) @(posedge clk);
+        repeat (QUIET_CYCLE) @(posedge clk);
+        core_check = 1'b1;
+        repeat (RST_CYCLES - QUIET_CYCLE) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
         core_idle;
-        core_check = 1'b1;
       end
       begin
         repeat (PRST_CYCLES) @(posedge pclk);
@@ -366,11 +378,13 @@ module dxb_xcheck_tb;
     #1;
     if (sample_count == 0) begin
       $display("XCHECK FAIL: no samples taken");
+    end else if (early_unknown == 0) begin
+      $display("XCHECK FAIL: no control output unknown before reset, so the run is not four-state");
     end else if (unknown_count != 0) begin
-      $display("XCHECK FAIL: %0d of %0d control output samples unknown after reset",
+      $display("XCHECK FAIL: %0d of %0d control output samples unknown",
                unknown_count, sample_count);
     end else begin
-      $display("XCHECK PASS: %0d control output samples known after reset", sample_count);
+      $display("XCHECK PASS: %0d control output samples known from cycle 5 of rst_n on", sample_count);
     end
     $finish;
   end

@@ -7,8 +7,8 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+build=${TB_BUILD:-$root/build/tb}
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 # ---------------------------------------------------------------------------
 # Build
@@ -20,13 +20,15 @@ cd "$root"
 # The kit's cell models drive their delayed_* nets only from specify blocks,
 # which Verilator ignores, so a copy with those nets tied to the pins is made
 # under build/ for this bench.
-sed -e 's/\bdelayed_\([A-Za-z0-9]*\)/\1/g' "$cells" > "$build/asap7_seq_sim.v"
+sed -e 's/\bdelayed_\([A-Za-z0-9]*\)/\1/g' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$build/asap7_seq_sim.v"
 
 verilator --binary --timing -j 8 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --timescale 1ns/1ps --top-module dxb_tb -Mdir "$build/obj" \
   tb/dxb_tb_pkg.sv tb/dxb_tb_if.sv tb/dxb_tb_bench_pkg.sv tb/dxb_tb.sv \
-  rtl/*.v "$build/asap7_seq_sim.v" > "$build/log/build.log" 2>&1 || {
+  rtl/*.v "$build/asap7_seq_sim.v" \
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
+  > "$build/log/build.log" 2>&1 || {
     tail -20 "$build/log/build.log"
     exit 1
   }

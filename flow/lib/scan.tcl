@@ -66,6 +66,7 @@ proc swap_scan_flops {} {
   set plain {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} continue
     if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
       lappend plain "[$inst getName] ([$master getName])"
     }
