@@ -23,6 +23,38 @@ name = "shift"
 sdc  = ["constraints/dxb_tile/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets, derived from the top's in the constraints document
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "core_*"
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 2
+
+[[timing.port]]
+name     = "ring_in_*"
+input_ns = [0.0, 0.550]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.700]
+output_ns = [0.0, 0.735]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
