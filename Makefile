@@ -96,3 +96,17 @@ early-tile: early-dxb_tile
 # Top level
 # ----------------------------------------------------------------------------
 -include flow/dxb_top/top.mk
+
+# ----------------------------------------------------------------------------
+# Models, own checks and continuous integration
+# ----------------------------------------------------------------------------
+-include scripts/checks.mk
+
+.PHONY: model ci
+model:
+	bash model/murphi/run.sh
+	python3 model/dxb_ref.py --self-test
+	python3 model/dxb_xbar_model.py
+
+ci:
+	bash scripts/ci.sh

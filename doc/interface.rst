@@ -428,23 +428,23 @@ The register file is reached over APB3. An access ends 5 ``pclk`` cycles
 after its setup phase starts, and never later than 8 cycles while the core
 domain is out of reset. ``apb_pready`` is high for one cycle, in the access
 phase that ends the transfer. Addresses are byte addresses of
-32-bit registers. Bits not listed read as 0 and are ignored on write. An
-access to an address not listed ends with ``apb_pslverr`` high; a read
-then returns 0 and a write changes nothing.
+32-bit registers. Bits no t listed read as 0 and are ignored on write. An
+access to an address not  listed ends with ``apb_pslverr`` high; a read
+then returns 0 and a writ e changes nothing.
 
-=========  =============  ======  =========================================
-Address    Name           Access  Function
-=========  =============  ======  =========================================
-0x000      ``ID``         RO      block identifier, 0x44584231
-0x004      ``CTRL``       RW      control
-0x008      ``STATUS``     RO      picture ids held by row-done messages
-0x010      ``BASE_LO``    RW      base table entry, bits 31:0
-0x014      ``BASE_HI``    RW      base table entry, bits 62:32
-0x018      ``BASE_WRITE`` WO      writes the staged entry to one slot
-0x020      ``WM_CLEAR``   WO      clears one watermark entry in every tile
-=========  =============  ======  =========================================
+=========  ==============  ======  =========================================
+Address    Name            Access  Function
+=========  ==============  ======  =========================================
+0x000      ``ID``          RO      block identifier, 0x44584231
+0x004      ``CTRL``        RW      control
+0x008      ``STATUS``      RO      picture ids held by row-done messages
+0x010      ``BASE_LO``     RW      base table entry, bits 31:0
+0x014      ``BASE_HI``     RW      base table entry, bits 62:32
+0x018      ``BASE_WRITE``  WO      writes the staged entry to one slot
+0x020      ``WM_CLEAR``    WO      clears one watermark entry in every tile
+=========  ==============  ======  =========================================
 
-The fields of the registers are listed below.
+The fields of the registe rs are listed below.
 
 ===============  =======  =======  ==============================================
 Register         Bits     Reset    Field

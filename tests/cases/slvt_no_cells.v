@@ -1,0 +1,5 @@
+module empty_block (a, y);
+  input a;
+  output y;
+  assign y = a;
+endmodule
