@@ -366,6 +366,9 @@ The clear is refused, with ``apb_pslverr`` high and no entry changed, while
 any tile holds a row-done message for that id, either waiting at its
 row-done port or travelling on the ring. A row-done accepted at a core port
 at least 4 cycles before the clear reaches the register file is always seen.
+For a row-done accepted later than that, the outcome may differ between
+tiles: some tiles can keep the message's row while others are cleared. The
+retire rule in step 1 keeps software out of that window.
 A command that was already ready may still be issued in the cycle after a
 clear takes effect.
 Commands that wait on a cleared id stay in the queue until the new picture's

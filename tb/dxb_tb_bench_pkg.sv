@@ -1719,8 +1719,8 @@ package dxb_tb_bench_pkg;
     // least 8 cycles apart, because a tile inserts its next row-done only
     // when its own message has come back.
     task check_row_spacing(string label, picture p, int source, int first_row, int rows);
-      longint previous;
-      longint current;
+      longint      previous;
+      longint      current;
       logic [27:0] line;
       for (int t = 0; t < NPORT; t++) begin
         previous = -1;
@@ -1740,24 +1740,24 @@ package dxb_tb_bench_pkg;
     endtask
 
     task run_ring();
-      picture    p;
-      picture    q;
-      picture    two;
-      picture    stream[NPORT];
-      row_done   closing;
-      fetch_cmd  reader;
-      real       hop;
-      real       worst;
-      longint    low;
-      longint    high;
-      longint    last_a;
-      longint    first_b;
-      longint    seen;
-      int        row;
-      int        held_slice;
-      int        stalled_reads;
+      picture      p;
+      picture      q;
+      picture      two;
+      picture      stream[NPORT];
+      row_done     closing;
+      fetch_cmd    reader;
+      real         hop;
+      real         worst;
+      longint      low;
+      longint      high;
+      longint      older_last;
+      longint      younger_first;
+      longint      seen;
       logic [27:0] line;
-      int        word;
+      int          word;
+      int          row;
+      int          late_slice;
+      int          stalled_reads;
       start_block();
       p = new_picture(1, 4095, 7, 1, -1);
       table_write(p, 8'hFF, 0);
@@ -1795,15 +1795,15 @@ package dxb_tb_bench_pkg;
       queue_rows(q, 7);
       void'(queue_done(0, q, 7, 1'b1));
       wait_idle(3000);
-      held_slice = slice_of(q.line_of(8, 0));
-      slc_ack_extra[held_slice] = 20;
+      late_slice = slice_of(q.line_of(8, 0));
+      slc_ack_extra[late_slice] = 20;
       reader = queue_fetch(1, 3, 0, 8 - ctrl_margin, 1, 1, 0);
       wait_edges(20);
       queue_burst(0, q.line_of(8, 0), 0, 8, 1'b1, 1'b0);
       q.rows_queued = 9;
       closing = queue_done(0, q, 8, 1'b1);
       wait_idle(3000);
-      slc_ack_extra[held_slice] = 0;
+      slc_ack_extra[late_slice] = 0;
       reader.word_address(0, line, word);
       seen = read_seen(1, line, word);
       $display("ring: row-done with its last address flit at cycle %0d, acknowledgement at %0d, core 1 read at %0d",
@@ -1841,15 +1841,15 @@ package dxb_tb_bench_pkg;
             fail($sformatf("core 0 issued the younger command's word (row %0d, column %0d) while the older one was stalled", r, c));
       ref_ready_pct[0] = 100;
       wait_idle(3000);
-      last_a = -1;
+      older_last = -1;
       for (int r = 0; r < 4; r++)
         for (int c = 0; c < 8; c++)
-          if (read_seen(0, two.line_of(r, c), c) > last_a)
-            last_a = read_seen(0, two.line_of(r, c), c);
-      first_b = read_seen(0, two.line_of(0, 16), 0);
-      $display("ring: older command's last read at cycle %0d, younger command's first at %0d", last_a, first_b);
-      if (first_b < last_a)
-        fail($sformatf("core 0 younger command's first read at %0d, before the older one's last at %0d", first_b, last_a));
+          if (read_seen(0, two.line_of(r, c), c) > older_last)
+            older_last = read_seen(0, two.line_of(r, c), c);
+      younger_first = read_seen(0, two.line_of(0, 16), 0);
+      $display("ring: older command's last read at cycle %0d, younger command's first at %0d", older_last, younger_first);
+      if (younger_first < older_last)
+        fail($sformatf("core 0 younger command's first read at %0d, before the older one's last at %0d", younger_first, older_last));
 
       // busy ring: every core sends row-dones back to back, core 2 those of p
       for (int t = 0; t < NPORT; t++)
