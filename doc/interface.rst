@@ -299,7 +299,7 @@ Each read flit takes one reorder tag, allocated in issue order. The tile
 returns the words of every command in the order of section 4.1, and the
 commands in their issue order, on ``core<t>_ref_*``. The first word of a
 command has ``first`` set and the last word has ``last`` set (both for a
-one-word command). The reorder buffer has ``ROB_DEPTH`` entries (24 in this
+one-word command). The reorder buffer has ``ROB_DEPTH`` entries (28 in this
 design). A tile that has no free tag stops issuing, and never refuses a
 response. The word returned is the slice's response data for that read.
 

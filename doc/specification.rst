@@ -53,7 +53,7 @@ cycle for a ring hop.
 =======
 
 The units and their storage are listed below. Sizes are for the reorder depth
-of 24 entries.
+of 28 entries.
 
 =============  ===========================================  ========================
 Module         Function                                     Storage (entries x bits)
@@ -153,9 +153,24 @@ reorder buffer written                   15 + L
 word returned, tag free                  16 + L
 =======================================  ==========
 
-The round trip is 11 + L cycles. A depth of 24 holds full rate at idle up to
-L = 13, and leaves 7 cycles for queueing at L = 6. The specification accepts
-16 to 28 entries. At 16, full rate holds only up to L = 5.
+The round trip is 11 + L cycles. The specification accepts 16 to 28 entries.
+At 16, full rate holds only up to L = 5. A depth of 24 holds it up to L = 13,
+and 28 up to L = 17, which leaves 11 cycles for queueing at L = 6.
+
+The depth was set from the tile's size at first synthesis, where it moves
+the cell count most. The counts below come from the flow's synthesis, with
+the units kept as modules until mapping.
+
+=========  ==========  ============
+Depth      Cells       Area (um2)
+=========  ==========  ============
+24         23,832      3,422
+28         24,393      3,556
+=========  ==========  ============
+
+The planned size is 25,000 cells, so the depth is 28, the nearest. The
+reference model gives 0.700 to 0.713 flits per port per cycle with 28
+entries on the address generator's word stream for L = 4 to 12.
 
 4 Top level
 ===========

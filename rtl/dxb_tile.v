@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dxb_tile #(
-  parameter ROB_DEPTH = 24
+  parameter ROB_DEPTH = 28
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -11,7 +11,7 @@ package dxb_tb_pkg;
 
   localparam int  NPORT            = 8;
   localparam int  NSLICE           = 8;
-  localparam int  ROB_DEPTH        = 24;
+  localparam int  ROB_DEPTH        = 28;
   localparam int  FQ_DEPTH         = 16;
   localparam int  RSP_DEPTH        = 4;
   localparam int  CREDIT_WAIT      = 8;
