@@ -1,6 +1,6 @@
-================================
+=================================
 Run record: tile placement, first
-================================
+=================================
 
 1 Run
 =====
