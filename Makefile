@@ -10,7 +10,8 @@ export FLOW_HOME THREADS
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth-tile floorplan-tile place-tile image-tile check-tile early-tile
+.PHONY: FORCE synth-tile floorplan-tile place-tile image-tile check-tile early-tile \
+  cts-tile grt-tile route-tile final-tile views-tile tile
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -33,6 +34,19 @@ place_inputs = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB)/place.tcl \
   $(FLOW_LIB)/common.tcl $(FLOW_LIB)/platform.tcl flow/$(1)/setup.tcl \
   $(call setting,$(1),sdc_func)
 
+route_stage_inputs = $(FLOW_LIB)/report.tcl $(FLOW_LIB)/tree_report.tcl $(FLOW_LIB)/floorplan_util.tcl \
+  $(FLOW_LIB)/common.tcl $(FLOW_LIB)/platform.tcl flow/$(1)/setup.tcl \
+  $(call setting,$(1),sdc_func)
+
+cts_inputs   = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB)/cts.tcl flow/$(1)/clock.tcl \
+  $(call route_stage_inputs,$(1))
+grt_inputs   = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB)/grt.tcl $(call route_stage_inputs,$(1))
+route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(FLOW_LIB)/route.tcl $(call route_stage_inputs,$(1))
+final_inputs = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB)/final.tcl $(call route_stage_inputs,$(1))
+gds_inputs   = $(BUILD)/$(1)/6_final.def $(FLOW_LIB)/stream.py flow/$(1)/setup.tcl
+view_inputs  = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(FLOW_LIB)/views.tcl \
+  $(FLOW_LIB)/platform.tcl flow/$(1)/setup.tcl $(call setting,$(1),sdc_func)
+
 $(BUILD)/%/1_synth.sha: FORCE
 	@$(FLOW_LIB)/stamp.sh $@ $(call synth_inputs,$*)
 
@@ -41,6 +55,24 @@ $(BUILD)/%/2_floorplan.sha: $(BUILD)/%/1_synth.v FORCE
 
 $(BUILD)/%/3_place.sha: $(BUILD)/%/2_floorplan.odb FORCE
 	@$(FLOW_LIB)/stamp.sh $@ $(call place_inputs,$*)
+
+$(BUILD)/%/4_cts.sha: $(BUILD)/%/3_place.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call cts_inputs,$*)
+
+$(BUILD)/%/5_1_grt.sha: $(BUILD)/%/4_cts.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call grt_inputs,$*)
+
+$(BUILD)/%/5_route.sha: $(BUILD)/%/5_1_grt.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call route_inputs,$*)
+
+$(BUILD)/%/6_final.sha: $(BUILD)/%/5_route.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call final_inputs,$*)
+
+$(BUILD)/%/6_final_gds.sha: $(BUILD)/%/6_final.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call gds_inputs,$*)
+
+$(BUILD)/%/views.sha: $(BUILD)/%/6_final.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call view_inputs,$*)
 
 FORCE:
 
@@ -60,6 +92,33 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sha
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sha
 	$(stage_env) $(openroad) -log $(@D)/3_place.log $(FLOW_LIB)/place.tcl
 
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sha
+	$(stage_env) $(openroad) -log $(@D)/4_cts.log $(FLOW_LIB)/cts.tcl
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.sha
+	$(stage_env) $(openroad) -log $(@D)/5_1_grt.log $(FLOW_LIB)/grt.tcl
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sha
+	$(stage_env) $(openroad) -log $(@D)/5_route.log $(FLOW_LIB)/route.tcl
+
+# The final stage writes the DEF, netlist and SPEF beside its database
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sha
+	$(stage_env) $(openroad) -log $(@D)/6_final.log $(FLOW_LIB)/final.tcl
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final_gds.sha
+	$(PYTHON_EXE) $(FLOW_LIB)/stream.py $(@D)/6_final.def $@ $* \
+	  $(call setting,$*,vt_list) > $(@D)/6_final_gds.log
+
+# Abstract and timing views, each corner in a session of its own, so that
+# no view takes another corner's clock to output
+$(BUILD)/%/views.done: $(BUILD)/%/views.sha
+	$(stage_env) VIEW=abstract $(openroad) -log $(@D)/views_abstract.log $(FLOW_LIB)/views.tcl
+	$(foreach corner,SS TT FF,$(stage_env) VIEW=$(corner) \
+	  $(openroad) -log $(@D)/views_$(corner).log $(FLOW_LIB)/views.tcl &&) true
+	touch $@
+
 # Headless picture of a placed block
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb $(FLOW_LIB)/image.tcl
 	$(stage_env) QT_QPA_PLATFORM=offscreen $(openroad) -log $(@D)/3_place_image.log \
@@ -69,6 +128,11 @@ synth-%: $(BUILD)/%/1_synth.v ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 place-%: $(BUILD)/%/3_place.odb ;
 image-%: $(BUILD)/%/3_place.png ;
+cts-%: $(BUILD)/%/4_cts.odb ;
+grt-%: $(BUILD)/%/5_1_grt.odb ;
+route-%: $(BUILD)/%/5_route.odb ;
+final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds ;
+views-%: $(BUILD)/%/views.done ;
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -91,6 +155,12 @@ place-tile: place-dxb_tile
 image-tile: image-dxb_tile
 check-tile: check-dxb_tile
 early-tile: early-dxb_tile
+cts-tile: cts-dxb_tile
+grt-tile: grt-dxb_tile
+route-tile: route-dxb_tile
+final-tile: final-dxb_tile
+views-tile: views-dxb_tile
+tile: final-tile views-tile
 
 # ----------------------------------------------------------------------------
 # Top level

@@ -32,8 +32,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-# Every input is driven by a buffer of the top, clock included
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Every input is driven by a buffer of the top, clock included. The timing
+# views are written without the clock's driver, because write_timing_model
+# would add its delay to every arc of the view.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 
 # South outputs drive the port buffers of the south strip, north outputs a
 # first cell of the crossbar strip up to 20 um away

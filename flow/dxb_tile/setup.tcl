@@ -77,3 +77,22 @@ set scan_not_last {*/stage1*}
 set place_density     0.70
 set setup_margin      0
 set max_slvt_share    0.28
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Hold is repaired 5 ps past the SDC's uncertainty, because hold inside a
+# tile reads 4 to 6 ps worse in the top's flat timing than alone
+set clock_wire_layer M5
+set hold_margin      5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

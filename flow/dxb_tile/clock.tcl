@@ -1,0 +1,15 @@
+# ============================================================================
+# clock.tcl : dxb_tile clock tree
+# ============================================================================
+
+# Leaf buffers sit at the centre of clusters of about 20 sinks no wider than
+# 20 um, so the tree's current is spread over the tile like the flops. Only
+# the few trunk buffers sit near the middle.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 20 \
+  -balance_levels \
+  -repair_clock_nets
