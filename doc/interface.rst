@@ -430,7 +430,8 @@ against the specification's limit of 4 each way.
 The register file is reached over APB3. An access ends 5 ``pclk`` cycles
 after its setup phase starts, and never later than 8 cycles while the core
 domain is out of reset. ``apb_pready`` is high for one cycle, in the access
-phase that ends the transfer. Addresses are byte addresses of
+phase that ends the transfer. ``apb_pslverr`` is low in every cycle in which
+``apb_pready`` is low. Addresses are byte addresses of
 32-bit registers. Bits no t listed read as 0 and are ignored on write. An
 access to an address not  listed ends with ``apb_pslverr`` high; a read
 then returns 0 and a writ e changes nothing.

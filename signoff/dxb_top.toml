@@ -24,6 +24,50 @@ name = "shift"
 sdc  = ["constraints/dxb_top/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port drivers and loads, and the budgets of the shift mode
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "core*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "slc*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name    = "core*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ----------------------------------------------------------------------------
 # Hardened port tile
 # ----------------------------------------------------------------------------
 

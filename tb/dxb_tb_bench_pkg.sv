@@ -747,6 +747,8 @@ package dxb_tb_bench_pkg;
       end
       ref_stalled[t]    = bus.ref_valid[t] && !bus.ref_ready_d[t];
       ref_stall_data[t] = bus.ref_data[t];
+      if (bus.ref_valid[t] && ref_cur[t] == null && cmd_out[t].size() == 0)
+        fail($sformatf("core %0d ref_valid high with no command outstanding", t));
       if (bus.ref_valid[t] && bus.ref_ready_d[t])
         accept_ref(t, e);
 
@@ -832,7 +834,7 @@ package dxb_tb_bench_pkg;
       end
       row         = p.row_of(line);
       column_line = (p.pitch > 0) ? int'(line - p.base) % p.pitch : 0;
-      if (column_line == p.lines_per_row() - 1 && word > p.last_word % 8)
+      if (p.pitch >= p.lines_per_row() && column_line == p.lines_per_row() - 1 && word > p.last_word % 8)
         fail($sformatf("slice %0d read of line %07h word %0d beyond the last word column %0d", s, line, word, p.last_word));
       released = p.release_cycle(row);
       if (released < 0 || e < released + MIN_READ_LAT)
@@ -862,6 +864,8 @@ package dxb_tb_bench_pkg;
       case (kind)
         0: begin
           tag = int'(f[74:70]);
+          if (cmd_out[src].size() == 0)
+            fail($sformatf("slice %0d read from port %0d, which has no command outstanding", s, src));
           if (tag >= ROB_DEPTH)
             fail($sformatf("slice %0d read from port %0d with tag %0d", s, src, tag));
           else if (tag_busy[src][tag])
@@ -1273,6 +1277,8 @@ package dxb_tb_bench_pkg;
           fail($sformatf("apb_pready high %0d pclk cycles into presetn (presetn case %0d)", reset_edges, presetn_case));
         if (bus.apb_pready && bus.presetn_d && reset_edges == 0 && !(bus.apb_psel_d && bus.apb_penable_d))
           fail($sformatf("apb_pready high outside an access phase (psel %0d penable %0d)", bus.apb_psel_d, bus.apb_penable_d));
+        if (bus.apb_pslverr && !bus.apb_pready && bus.presetn_d && reset_edges == 0)
+          fail("apb_pslverr high outside the cycle that ends an access");
       end
     endtask
 
@@ -1466,6 +1472,15 @@ package dxb_tb_bench_pkg;
         stat_cmd_idle[i]  = 0;
         stat_done_idle[i] = 0;
       end
+    endfunction
+
+    function int lowest(int values[NPORT]);
+      int result;
+      result = values[0];
+      for (int i = 1; i < NPORT; i++)
+        if (values[i] < result)
+          result = values[i];
+      return result;
     endfunction
 
     function longint sum8(longint values[NPORT]);
@@ -1758,6 +1773,7 @@ package dxb_tb_bench_pkg;
       int          row;
       int          late_slice;
       int          stalled_reads;
+      picture      aged;
       start_block();
       p = new_picture(1, 4095, 7, 1, -1);
       table_write(p, 8'hFF, 0);
@@ -1888,6 +1904,82 @@ package dxb_tb_bench_pkg;
         fail($sformatf("busy ring: a core had only %0d row-dones accepted in %0d cycles", low, stat_edges));
       if (low * 100 < high * 85)
         fail($sformatf("busy ring: unfair insertion, %0d against %0d row-dones", low, high));
+
+      // oldest first from a full queue whose places were freed in 16 orders
+      aged = new_picture(6, 4095, 7, 1, 5);
+      table_write(aged, 8'hFF, 5);
+      age_rounds(aged, 5);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Issue order of a full queue
+    // -------------------------------------------------------------------------
+
+    // Path through the 16 places in which each step moves one place further
+    // each way from the start. Paths 0 to 7 and their reverses (8 to 15)
+    // together hold every ordered pair of places once as neighbours.
+    function void place_path(int index, output int path[16]);
+      int start;
+      int swap;
+      start = index % 8;
+      for (int m = 0; m < 16; m++)
+        path[m] = (m % 2 == 1) ? (start + (m + 1) / 2) % 16 : (start - m / 2 + 16) % 16;
+      if (index >= 8)
+        for (int m = 0; m < 8; m++) begin
+          swap         = path[m];
+          path[m]      = path[15 - m];
+          path[15 - m] = swap;
+        end
+    endfunction
+
+    // Each round fills every queue with 16 commands on rows of their own,
+    // frees the places one at a time in the order of a path and refills
+    // each before the next, then releases the 16 refills with one row-done.
+    // They become ready in the same cycle and must return oldest first.
+    task age_rounds(picture p, int slot);
+      fetch_cmd refill[NPORT][16];
+      int       path[16];
+      int       rank[16];
+      int       row;
+      int       waited;
+      bit       pending;
+      row = ctrl_margin;
+      for (int r = 0; r < 16; r++) begin
+        for (int t = 0; t < NPORT; t++) begin
+          place_path((r + t) % 16, path);
+          for (int m = 0; m < 16; m++)
+            rank[path[m]] = m;
+          for (int k = 0; k < 16; k++)
+            void'(queue_fetch(t, slot, k % 8, row + rank[k] - ctrl_margin, 1, 1, 0));
+          for (int k = 0; k < 16; k++)
+            refill[t][k] = queue_fetch(t, slot, k % 8, row + 16 - ctrl_margin, 1, 1, 0);
+        end
+        wait_edges(24);
+
+        for (int m = 0; m < 16; m++) begin
+          release_now(p.writer, p, row + m);
+          waited  = 0;
+          pending = 1'b1;
+          while (pending) begin
+            wait_edges(1);
+            pending = 1'b0;
+            for (int t = 0; t < NPORT; t++)
+              if (refill[t][m].accept_cycle == 0)
+                pending = 1'b1;
+            if (++waited > 200) begin
+              fail($sformatf("issue order: round %0d, a queue place freed by row %0d was not refilled", r, row + m));
+              dump_state();
+              finish_run();
+            end
+          end
+          wait_edges(2);
+        end
+
+        release_now(p.writer, p, row + 16);
+        for (int t = 0; t < NPORT; t++)
+          wait_until_returned(t, 500);
+        row += 17;
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -2036,13 +2128,16 @@ package dxb_tb_bench_pkg;
       picture tall;
       picture wide;
       picture unready;
-      picture held;
-      picture many;
+      picture stream[NPORT];
       longint base_reads;
       longint base_words;
       longint most;
-      int     stall;
-      int     longest;
+      int     stall[NPORT];
+      int     longest[NPORT];
+      int     open_epoch[NPORT];
+      int     row;
+      int     count;
+      int     waited;
       slc_credits[6] = 1;
       slc_credits[7] = 15;
       start_block();
@@ -2087,46 +2182,75 @@ package dxb_tb_bench_pkg;
       ref_ready_pct[2] = 100;
       wait_idle(5000);
 
-      // write buffer full while every slice withholds credits
-      held = new_picture(5, 15, 7, 0, 4);
-      table_write(held, 8'b0010_0000, 5);
+      // Every write buffer fills while the slices withhold their credits,
+      // then stays full while credits come back slowly, so that a full
+      // buffer ends at every place. No flit may be lost or changed.
+      for (int t = 0; t < NPORT; t++)
+        stream[t] = new_picture(8 + t, 4095, 7, 1, t);
       for (int s = 0; s < NSLICE; s++)
         slc_withhold[s] = 1'b1;
-      queue_picture(held, 16, 0);
-      stall   = 0;
-      longest = 0;
+      for (int t = 0; t < NPORT; t++) begin
+        queue_rows(stream[t], 15);
+        void'(queue_done(t, stream[t], 15, 1'b0));
+        stall[t]   = 0;
+        longest[t] = 0;
+      end
       for (int n = 0; n < 200; n++) begin
         wait_edges(1);
-        stall = (bus.wr_valid_d[4] && !bus.wr_ready[4]) ? stall + 1 : 0;
-        if (stall > longest)
-          longest = stall;
+        for (int t = 0; t < NPORT; t++) begin
+          stall[t] = (bus.wr_valid_d[t] && !bus.wr_ready[t]) ? stall[t] + 1 : 0;
+          if (stall[t] > longest[t])
+            longest[t] = stall[t];
+        end
       end
-      $display("limits: core 4 wr_ready low for %0d cycles while slices withhold credits", longest);
-      if (longest < 100)
-        fail($sformatf("core 4 write port stalled only %0d cycles with every slice withholding credits", longest));
+      for (int t = 0; t < NPORT; t++)
+        if (longest[t] < 100)
+          fail($sformatf("core %0d write port stalled only %0d cycles with every slice withholding credits", t, longest[t]));
+      $display("limits: write ports stalled for at least %0d cycles while slices withhold credits", lowest(longest));
+      for (int s = 0; s < NSLICE; s++) begin
+        slc_withhold[s]    = 1'b0;
+        slc_service_pct[s] = 8;
+      end
+      wait_edges(400);
       for (int s = 0; s < NSLICE; s++)
-        slc_withhold[s] = 1'b0;
-      void'(queue_fetch(5, 5, 0, 0, 8, 16, 0));
+        slc_service_pct[s] = 100;
       wait_idle(5000);
 
-      // 63 bursts of one epoch without acknowledgement
-      many = new_picture(6, 71, 7, 0, 5);
-      table_write(many, 8'b0100_0000, 6);
-      bursts_max[5] = 0;
-      for (int s = 0; s < NSLICE; s++)
-        slc_ack_hold[s] = 1'b1;
-      for (int row = 0; row <= 71; row++)
-        queue_burst(5, many.line_of(row, 0), row % 8, 1, 1'b1, 1'b0);
-      many.rows_queued = 72;
-      void'(queue_done(5, many, 71, 1'b0));
-      wait_edges(300);
-      $display("limits: core 5 reached %0d outstanding bursts, %0d flits still queued", bursts_max[5], wr_q[5].size());
-      if (bursts_max[5] != MAX_EPOCH_BURSTS || wr_q[5].size() == 0)
-        fail($sformatf("core 5 reached %0d bursts without acknowledgement, expected the limit %0d", bursts_max[5], MAX_EPOCH_BURSTS));
-      for (int s = 0; s < NSLICE; s++)
-        slc_ack_hold[s] = 1'b0;
-      void'(queue_fetch(6, 6, 0, 0, 8, 16, 0));
-      wait_idle(10000);
+      // 63 bursts of one epoch without acknowledgement at every port, in
+      // both epochs, with bursts of every length. The data flits of every
+      // accepted burst must still be taken.
+      for (int round = 0; round < 2; round++) begin
+        for (int s = 0; s < NSLICE; s++)
+          slc_ack_hold[s] = 1'b1;
+        for (int t = 0; t < NPORT; t++) begin
+          bursts_max[t] = 0;
+          open_epoch[t] = epoch[t];
+          row           = stream[t].rows_queued;
+          for (int k = 0; k < MAX_EPOCH_BURSTS + 3; k++) begin
+            count = urand(1, 8);
+            queue_burst(t, stream[t].line_of(row + k, 0), urand(0, 8 - count), count, 1'b1, 1'b0);
+          end
+          stream[t].rows_queued = row + MAX_EPOCH_BURSTS + 3;
+          void'(queue_done(t, stream[t], stream[t].rows_queued - 1, 1'b0));
+        end
+        waited = 0;
+        while (waited < 3000 && lowest(bursts_max) < MAX_EPOCH_BURSTS) begin
+          wait_edges(1);
+          waited++;
+        end
+        wait_edges(40);
+        for (int t = 0; t < NPORT; t++) begin
+          if (bursts_max[t] != MAX_EPOCH_BURSTS || wr_q[t].size() == 0)
+            fail($sformatf("core %0d reached %0d bursts of epoch %0d without acknowledgement, expected the limit %0d",
+                           t, bursts_max[t], open_epoch[t], MAX_EPOCH_BURSTS));
+          else if (!wr_q[t][0].is_addr)
+            fail($sformatf("core %0d: a data flit of an accepted burst waits while 63 bursts are outstanding", t));
+        end
+        $display("limits: round %0d, every port stopped at %0d bursts of one epoch", round, lowest(bursts_max));
+        for (int s = 0; s < NSLICE; s++)
+          slc_ack_hold[s] = 1'b0;
+        wait_idle(10000);
+      end
 
       // largest blocks, through the slice with one credit and the one with 15
       void'(queue_fetch(7, 0, urand(0, 56), urand(0, 64), 8, 64, 0));
@@ -2559,6 +2683,181 @@ package dxb_tb_bench_pkg;
       wait_idle(2000);
       void'(queue_fetch(2, 3, 0, 0, 1, 1, 0));
       wait_idle(2000);
+
+      // every slot of every tile, each picture id with fetches waiting
+      sweep_tables();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Base table sweep
+    // -------------------------------------------------------------------------
+
+    function picture sweep_picture(int id, logic [27:0] base, int pitch, int last_row, int last_word);
+      picture p;
+      p           = new(pics.size());
+      p.id        = id;
+      p.base      = base;
+      p.pitch     = pitch;
+      p.last_row  = last_row;
+      p.last_word = last_word;
+      p.writer    = id % NPORT;
+      p.live      = 1'b1;
+      return p;
+    endfunction
+
+    // spans of two pictures on the circle of 2^28 lines
+    function bit spans_overlap(picture a, picture b);
+      logic [27:0] a_to_b;
+      logic [27:0] b_to_a;
+      a_to_b = b.base - a.base;
+      b_to_a = a.base - b.base;
+      return int'(a_to_b) < a.span() || int'(b_to_a) < b.span();
+    endfunction
+
+    // block over the last two rows and columns of the slot's picture
+    function void queue_edge_fetch(int t, int slot);
+      picture p;
+      int     x;
+      int     y;
+      p = table_pic[t][slot];
+      x = p.last_word - 1 - t % 2;
+      y = p.last_row - 1;
+      void'(queue_fetch(t, slot, (x < 0) ? 0 : x, (y < 0) ? 0 : y, 3, 2 + t % 2, 0));
+    endfunction
+
+    // Every id is retired and cleared, the 16 slots of every tile are written
+    // in the given order, and each tile queues one fetch per slot over the
+    // last rows and columns. The fetches must wait with the ring idle, until
+    // the row-done of their own id.
+    task sweep_pass(picture entries[16], bit descending);
+      int          slot;
+      int          order[16];
+      int          swap;
+      int          other;
+      logic [62:0] entry;
+      wait_idle(5000);
+      for (int id = 0; id < 16; id++) begin
+        check_retired(id);
+        apb_write(A_WM_CLEAR, 32'(id));
+      end
+      foreach (pics[i])
+        pics[i].live = 1'b0;
+
+      for (int n = 0; n < 16; n++) begin
+        slot  = descending ? 15 - n : n;
+        entry = entries[slot].entry();
+        entries[slot].live = 1'b1;
+        pics.push_back(entries[slot]);
+        apb_write(A_BASE_LO, entry[31:0]);
+        apb_write(A_BASE_HI, {1'b0, entry[62:32]});
+        for (int t = 0; t < NPORT; t++) begin
+          apb_write(A_BASE_WRITE, {25'h0, 3'(t), 4'(slot)});
+          table_pic[t][slot] = entries[slot];
+        end
+      end
+      wait_edges(9);
+
+      // each tile starts at its own slot, so over the tiles and both passes
+      // every queue place waits on every id
+      for (int t = 0; t < NPORT; t++)
+        for (int k = 0; k < 16; k++)
+          queue_edge_fetch(t, (k + 2 * t) % 16);
+      wait_edges(60);
+      for (int t = 0; t < NPORT; t++)
+        if (cmd_out[t].size() != FQ_DEPTH)
+          fail($sformatf("table sweep: tile %0d holds %0d waiting fetches, expected %0d", t, cmd_out[t].size(), FQ_DEPTH));
+
+      for (int i = 0; i < 16; i++)
+        order[i] = i;
+      for (int i = 15; i > 0; i--) begin
+        other        = urand(0, i);
+        swap         = order[i];
+        order[i]     = order[other];
+        order[other] = swap;
+      end
+      foreach (order[i])
+        foreach (entries[k])
+          if (entries[k].id == order[i])
+            release_now(entries[k].writer, entries[k], 4095);
+      wait_idle(8000);
+    endtask
+
+    // Two passes with complementary entries, so that every bit of every
+    // field takes both values in every slot. The second pass writes the
+    // slots in the opposite order.
+    task sweep_tables();
+      picture first[16];
+      picture second[16];
+      bit     clash;
+      for (int slot = 0; slot < 16; slot++) begin
+        do begin
+          first[slot]  = sweep_picture(slot, 28'(rand32()), urand(0, 255), urand(0, 4095), urand(0, 2047));
+          second[slot] = sweep_picture(15 - slot, ~first[slot].base, 255 - first[slot].pitch,
+                                       4095 - first[slot].last_row, 2047 - first[slot].last_word);
+          clash = 1'b0;
+          for (int k = 0; k < slot; k++)
+            if (spans_overlap(first[k], first[slot]) || spans_overlap(second[k], second[slot]))
+              clash = 1'b1;
+        end while (clash);
+      end
+      sweep_pass(first, 1'b0);
+      sweep_pass(second, 1'b1);
+      sweep_reuse();
+    endtask
+
+    // The id of each core's last row-done is cleared, and the fetch of that
+    // id in the core's own tile must wait with the ring idle. The previous
+    // core on the ring order of indices then writes the id's next picture,
+    // so the ids move one core on at every step. After 8 steps the cores
+    // take the 8 ids that they have not held yet.
+    task sweep_reuse();
+      int     held[NPORT];
+      int     moved[NPORT];
+      bit     used[16];
+      int     next;
+      int     slot;
+      picture p;
+      wait_idle(5000);
+      for (int id = 0; id < 16; id++)
+        used[id] = 1'b0;
+      for (int t = 0; t < NPORT; t++) begin
+        held[t]       = done_pend[t].pic.id;
+        used[held[t]] = 1'b1;
+      end
+
+      for (int step = 0; step < 16; step++) begin
+        if (step == 8) begin
+          next = 0;
+          for (int t = 0; t < NPORT; t++) begin
+            while (used[next])
+              next++;
+            held[t] = next++;
+            clear_id(held[t], 1'b0);
+            p        = table_pic[t][15 - held[t]];
+            p.writer = t;
+            release_now(t, p, 4095);
+          end
+          wait_idle(3000);
+        end
+
+        for (int t = 0; t < NPORT; t++) begin
+          clear_id(held[t], 1'b0);
+          slot = 15 - held[t];
+          table_pic[t][slot].writer = (t + NPORT - 1) % NPORT;
+          queue_edge_fetch(t, slot);
+        end
+        wait_edges(40);
+        for (int t = 0; t < NPORT; t++)
+          if (cmd_out[t].size() != 1 || ref_cur[t] != null)
+            fail($sformatf("id reuse: tile %0d fetch of id %0d did not wait after the clear", t, held[t]));
+        for (int t = 0; t < NPORT; t++) begin
+          slot = 15 - held[t];
+          release_now(table_pic[t][slot].writer, table_pic[t][slot], 4095);
+          moved[(t + NPORT - 1) % NPORT] = held[t];
+        end
+        wait_idle(3000);
+        held = moved;
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -2600,6 +2899,13 @@ package dxb_tb_bench_pkg;
         if (!found)
           return 1'b0;
       end
+      return 1'b1;
+    endfunction
+
+    function bit all_ref_valid();
+      for (int t = 0; t < NPORT; t++)
+        if (!bus.ref_valid[t])
+          return 1'b0;
       return 1'b1;
     endfunction
 
@@ -2797,6 +3103,28 @@ package dxb_tb_bench_pkg;
         fail($sformatf("%0d tiles released a fetch of id 12 after rst_n without a new row-done", returned_count()));
       release_now(stream.writer, stream, 3);
       wait_idle(3000);
+
+      // rst_n while every core holds a reference word and keeps ref_ready
+      // low, through the reset and after it
+      noise_in_reset = 1'b0;
+      for (int t = 0; t < NPORT; t++) begin
+        ref_ready_pct[t] = 0;
+        void'(queue_fetch(t, 2, 0, 0, 8, 1, 0));
+      end
+      start = bus.cyc;
+      while (!all_ref_valid()) begin
+        wait_edges(1);
+        if (bus.cyc - start > 500) begin
+          fail("no cycle with a reference word waiting at every core");
+          break;
+        end
+      end
+      core_reset(16);
+      wait_edges(40);
+      for (int t = 0; t < NPORT; t++)
+        ref_ready_pct[t] = 100;
+      noise_in_reset = 1'b1;
+      zero_pic.live  = 1'b0;
       for (int s = 0; s < NSLICE; s++) begin
         slc_lat_min[s] = 4;
         slc_lat_max[s] = 12;

@@ -120,15 +120,24 @@ package dxb_tb_pkg;
       return last_word / 8 + 1;
     endfunction
 
-    // row of a line, or -1 when the line is not inside the picture
+    // lines from the base to the end of the last row
+    function int span();
+      return last_row * pitch + lines_per_row();
+    endfunction
+
+    // Row of a line, or -1 when the line is not inside the picture. Rows
+    // overlap when the pitch is below the row's length, and the lowest row
+    // that holds the line is then given.
     function int row_of(logic [27:0] line);
       logic [27:0] offset;
       int          row;
       offset = line - base;
-      if (pitch == 0)
-        return (int'(offset) < lines_per_row()) ? 0 : -1;
-      if (offset >= 28'((last_row + 1) * pitch))
+      if (int'(offset) >= span())
         return -1;
+      if (pitch == 0)
+        return 0;
+      if (pitch < lines_per_row())
+        return (int'(offset) < lines_per_row()) ? 0 : (int'(offset) - lines_per_row()) / pitch + 1;
       row = int'(offset) / pitch;
       if (int'(offset) % pitch >= lines_per_row())
         return -1;

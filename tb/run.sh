@@ -22,7 +22,7 @@ cd "$root"
 # under build/ for this bench.
 sed -e 's/\bdelayed_\([A-Za-z0-9]*\)/\1/g' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$build/asap7_seq_sim.v"
 
-verilator --binary --timing -j 8 \
+verilator --binary --timing -j 8 -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --timescale 1ns/1ps --top-module dxb_tb -Mdir "$build/obj" \
   tb/dxb_tb_pkg.sv tb/dxb_tb_if.sv tb/dxb_tb_bench_pkg.sv tb/dxb_tb.sv \
