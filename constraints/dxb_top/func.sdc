@@ -16,6 +16,17 @@ set_clock_uncertainty -setup 28 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+# 5% on-chip variation, early and late, on cells and nets. The tile's timing
+# views hold underated delays, so these cover its arcs as well.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 
@@ -24,6 +35,11 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode holds scan shift off
 set_case_analysis 0 [get_ports scan_en]
+
+# test_mode = 0 blocks the scan clock's side of the APB clock mux, but the
+# timer still carries clk through that arc as a clock, so the APB registers
+# would be clocked by both clocks. The arc from clk (B1) is cut instead.
+set_disable_timing -from B1 -to Y [get_cells u_apb_clock_mux/u_mux]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

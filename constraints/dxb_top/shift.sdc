@@ -15,6 +15,17 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+# 5% on-chip variation, early and late, on cells and nets. The tile's timing
+# views hold underated delays, so these cover its arcs as well.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 

@@ -38,6 +38,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Legalization moved cells by up to 26 um and cost about 20 ps on the reset
+# and centre paths, so setup is repaired once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

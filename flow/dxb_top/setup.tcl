@@ -57,6 +57,9 @@ set tap_cell      TAPCELL_ASAP7_75t_R
 set tap_distance  25
 set core_margin   0.54
 
+# Cell area grows by about an eighth from the floorplan to routing
+set util_growth   1.12
+
 # Tile t sits at tile_x0 + t * tile_pitch. Both are multiples of 0.576 um,
 # so every copy meets the M3, M5 and M7 tracks at the same offset.
 set die_width     590.0

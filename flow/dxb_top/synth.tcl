@@ -41,7 +41,16 @@ scratchpad -set flatten.separator /
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-synth -top $design_name -flatten -noabc -run :fine
+yosys proc
+
+# The eight tile reset registers share one input, so word reduction would
+# fold them into one flop that drives every tile. Each bit is mapped to a
+# flop of its own and kept, so each can be placed beside its tile.
+simplemap dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$dff} %i
+setattr -set keep 1 dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$_DFF_P_} %i
+select -assert-count 8 dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$_DFF_P_} %i
+
+synth -top $design_name -flatten -noabc -run coarse:fine
 synth -top $design_name -noabc -run fine:check
 renames -wire
 opt -purge

@@ -4,36 +4,65 @@
 
 TOP_OUT     ?= build/dxb_top
 TOP_THREADS ?= 6
+TILE_DB     ?= build/dxb_tile/3_place.odb
 TILE_VIEWS  ?= build/dxb_tile/views
 
-TOP_RTL     := $(wildcard rtl/*.v)
-TOP_SCRIPTS := $(wildcard flow/dxb_top/*.tcl flow/lib/*.tcl)
+TOP_RTL     := $(shell tclsh flow/lib/setting.tcl dxb_top rtl_files)
 TOP_SDC     := constraints/dxb_top/func.sdc constraints/dxb_top/shift.sdc
 TOP_ENV     := BLOCK_DIR=flow/dxb_top OUT_DIR=$(TOP_OUT) THREADS=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS)
-TOP_ROAD    := $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
+TOP_ROAD    := $(TOP_ENV) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
-.PHONY: synth-top floorplan-top place-top congestion-top image-top
+# Scripts read by every OpenROAD stage
+TOP_SESSION := flow/dxb_top/session.tcl flow/dxb_top/setup.tcl flow/lib/common.tcl \
+               flow/lib/platform.tcl flow/lib/floorplan_util.tcl flow/lib/report.tcl \
+               $(foreach view,slow fast,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
-synth-top:     $(TOP_OUT)/1_synth.v
-floorplan-top: $(TOP_OUT)/2_floorplan.odb
-place-top:     $(TOP_OUT)/3_place.odb
+.PHONY: tile-views synth-top floorplan-top place-top congestion-top image-top
+
+tile-views:     $(foreach view,slow fast typical,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
+
+synth-top:      $(TOP_OUT)/1_synth.v
+floorplan-top:  $(TOP_OUT)/2_floorplan.odb
+place-top:      $(TOP_OUT)/3_place.odb
 congestion-top: $(TOP_OUT)/reports/4_cuts.txt
-image-top:     $(TOP_OUT)/dxb_top_placed.png
+image-top:      $(TOP_OUT)/dxb_top_placed.png
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+
+# Written from the tile's latest placed database, one session per view. The
+# stamp follows the database's content and leaves the tile's own stages to
+# the tile's targets, so a top run never rebuilds the tile.
+TILE_VIEW_RUN = VIEW=$(1) TILE_DB=$(TILE_DB) VIEW_DIR=$(TILE_VIEWS) LIB_DIR=$(TOP_OUT)/lib \
+  openroad -exit -no_init -no_splash -threads 1 -log $(TILE_VIEWS)/$(1).log flow/dxb_top/tile_views.tcl
+
+$(TILE_VIEWS)/tile.sha: FORCE
+	@flow/lib/stamp.sh $@ $(TILE_DB) flow/dxb_top/tile_views.tcl constraints/dxb_tile/func.sdc
+
+$(TILE_VIEWS)/dxb_tile_%.lib: $(TILE_VIEWS)/tile.sha
+	$(call TILE_VIEW_RUN,$*)
+
+$(TILE_VIEWS)/dxb_tile.lef: $(TILE_VIEWS)/tile.sha
+	$(call TILE_VIEW_RUN,abstract)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-$(TOP_OUT)/1_synth.v: $(TOP_RTL) $(TOP_SCRIPTS) $(TILE_VIEWS)/dxb_tile_slow.lib
+$(TOP_OUT)/1_synth.v: $(TOP_RTL) flow/dxb_top/synth.tcl flow/dxb_top/setup.tcl flow/lib/platform.tcl \
+                      $(TILE_VIEWS)/dxb_tile_slow.lib
 	mkdir -p $(TOP_OUT)/reports
 	$(TOP_ENV) yosys -q -l $(TOP_OUT)/1_synth.log -c flow/dxb_top/synth.tcl
 
-$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.v $(TOP_SCRIPTS) $(TILE_VIEWS)/dxb_tile.lef
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.v $(TOP_SESSION) flow/dxb_top/floorplan.tcl \
+                            flow/dxb_top/pdn.tcl flow/lib/scan.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/2_floorplan.log flow/dxb_top/floorplan.tcl
 
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_SDC)
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_SESSION) $(TOP_SDC) flow/dxb_top/place.tcl \
+                        flow/dxb_top/scan_enable.tcl flow/dxb_top/place_report.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/3_place.log flow/dxb_top/place.tcl
 
-$(TOP_OUT)/reports/4_cuts.txt: $(TOP_OUT)/3_place.odb
+$(TOP_OUT)/reports/4_cuts.txt: $(TOP_OUT)/3_place.odb $(TOP_SESSION) flow/dxb_top/congestion.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/4_congestion.log flow/dxb_top/congestion.tcl
 
 # ----------------------------------------------------------------------------
@@ -44,4 +73,5 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
             $(TILE_VIEWS)/dxb_tile.lef
 
 $(TOP_OUT)/dxb_top_placed.png: $(TOP_OUT)/3_place.odb flow/dxb_top/image.py
-	$(PYTHON_EXE) flow/dxb_top/image.py $(TOP_OUT)/3_place.def $@ $(TOP_LEFS)
+	$(PYTHON_EXE) flow/dxb_top/image.py $(TOP_OUT)/3_place.def $(TOP_OUT)/reports/2_floorplan.txt \
+	  $(TOP_OUT)/bump_pads.txt $@ $(TOP_LEFS)
