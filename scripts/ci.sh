@@ -44,19 +44,14 @@ start_step tile-function signoff run signoff/dxb_tile.toml --only lock,design,be
 start_step top-function  signoff run signoff/dxb_top.toml  --only lock,design,bench,mutants -j 4 --out build/ci/signoff/top-function
 
 # ----------------------------------------------------------------------------
-# Flow through placement of the tile, then its checks
+# Tile flow through placement and its checks, then the top's synthesis,
+# which reads the views of the placed tile
 # ----------------------------------------------------------------------------
 
 start_step tile-flow bash -c '
   make place-tile THREADS=6 &&
   make check-tile &&
-  signoff run signoff/dxb_tile.toml --early build/dxb_tile/3_place.odb -j 2 --out build/ci/signoff/tile-early'
-
-# ----------------------------------------------------------------------------
-# Top synthesis and its early constraint check
-# ----------------------------------------------------------------------------
-
-start_step top-early bash -c '
+  signoff run signoff/dxb_tile.toml --early build/dxb_tile/3_place.odb -j 2 --out build/ci/signoff/tile-early &&
   make synth-top &&
   signoff run signoff/dxb_top.toml --early build/dxb_top/1_synth.v -j 2 --out build/ci/signoff/top-early'
 
@@ -68,7 +63,7 @@ start_step model bash -c 'python3 model/dxb_ref.py --self-test'
 start_step xcheck bash scripts/xcheck.sh
 start_step docs bash scripts/doc_check.sh
 
-for name in model docs xcheck tile-function top-function tile-flow top-early; do
+for name in model docs xcheck tile-function top-function tile-flow; do
   finish_step "$name"
 done
 
