@@ -28,7 +28,21 @@ The ports, formats, ordering rules, registers and resets seen from outside
 are defined in the Dobrich-XBAR interface specification. This document gives
 the design behind them.
 
-1.1 Performance
+1.1 Size
+--------
+
+The planned size is corrected from the first synthesis, as listed below.
+Nothing was added or removed to reach a size.
+
+=======  ==============  ===================  ================================
+Level    First plan      First synthesis      Cause
+=======  ==============  ===================  ================================
+tile     25,000 cells    24,393 cells         reorder depth 28
+top      16,000 cells    44,456 cells         relay FIFOs and two-head input
+                                              buffers, 15,646 flip-flops
+=======  ==============  ===================  ================================
+
+1.2 Performance
 ---------------
 
 Each port issues one forward flit and accepts one response per cycle, which
@@ -239,18 +253,29 @@ tile. No chain ends on a synchronizer's first stage.
 ===========
 
 The die holds the eight tiles in one row above a south port strip, with the
-crossbar strip above them. The first floorplan is listed below, in um, with
-the origin at the die's south-west corner.
+crossbar strip above them. The floorplan is listed below, in um, with the
+origin at the die's south-west corner.
 
-======================  ======================  ===================
-Region                  Place                   Size
-======================  ======================  ===================
-die                     origin (0, 0)           590 x 165
-south port strip        y 0 to 4                full width
-tile t                  x = 10 + 72t, y = 4     66 x 90
-channels                between tiles           6 wide (limit 10)
-crossbar strip          above the tiles         about 70 high
-======================  ======================  ===================
+======================  ==========================  =====================
+Region                  Place                       Size
+======================  ==========================  =====================
+die                     origin (0, 0)               590 x 186.3
+south port strip        y 0 to 4.05                 full width
+tile t                  x = 10.368 + 72t, y = 4.05  66.096 x 111.51
+channels                between tiles               5.904 wide (limit 10)
+crossbar strip          y 115.56 to 185.76          70.2 high
+======================  ==========================  =====================
+
+The tile's outline comes from its area at first synthesis with scan
+flip-flops (3,837 um2), 12% growth for the clock tree and repair, and its
+taps, at 62% utilization at the end of the flow::
+
+    (3,837 x 1.12 + 37) / 0.62 = 6,991 um2 of core
+
+The width is held to the tile pitch of 72 um less a channel, so the height
+follows, 21.5 um more than the 90 um first planned. The tile's origin and
+pitch are multiples of 0.576 um, so every copy meets the routing tracks at
+the same offset.
 
 The strip's height is set by wiring. About 1,370 data wires and 200 control
 wires cross its densest cut, which needs about 65 um of M4 and M6 at 70% use.
@@ -318,3 +343,23 @@ core reset                              every id is free and every watermark inv
 
 Each counterexample that a broken rule produced is a directed case of the
 testbench's ``+test=reuse``, ``+test=ring`` or ``+test=resets`` runs.
+
+9 Power-virus vector
+====================
+
+The testbench's ``+test=virus`` run is the peak load. It sets ``cg_open``,
+streams fetch commands from every core at the crossbar's saturation rate,
+answers every read at once with random data, keeps a row-done waiting at
+every core so that every ring slot stays busy, and drives random data on
+every write port. Write bursts are held back during the window, because a
+row-done must wait for the acknowledgements of its epoch's bursts, and that
+wait is longer than the ring's 8-cycle round trip. With ``cg_open`` set, the
+write buffers' payload registers still load their write buses in every
+cycle.
+
+In its window the run carries 0.67 forward flits and 0.67 responses per port
+per cycle and accepts one row-done per core every 8 cycles. On the RTL,
+17.4% of the block's 61,360 flip-flop bits toggle per cycle on average,
+against the specification's 10%. This is below the plan's estimate of 30%
+to 40%, because the fetch queues and base tables, which hold a third of the
+bits, are not forced open by ``cg_open``.

@@ -58,7 +58,7 @@ standard-cell area without taps.
      - ``top_place_1.rst``
    * - 4
      - top
-     - placement, placeholder tile views
+     - placement, placeholder tile views (66 x 90 um)
      - -38.4
      - -600.7
      - -16 (not repaired)
@@ -67,3 +67,47 @@ standard-cell area without taps.
      - --
      - --
      - ``top_place_1.rst``
+   * - 5
+     - top
+     - placement, placed tile's views
+     - -20.5
+     - -462.6
+     - +7.3 (ideal clock)
+     - not run
+     - not run
+     - 51,321
+     - 10,467
+     - ``top_place_1.rst``
+   * - 6
+     - tile
+     - placement, reorder depth 28
+     - -0.5
+     - -1.1
+     - +9.3 (ideal clock)
+     - --
+     - --
+     - --
+     - --
+     - ``tile_route_1.rst``
+   * - 7
+     - tile
+     - clock tree
+     - -54.6
+     - -755
+     - -8.6
+     - --
+     - --
+     - --
+     - --
+     - ``tile_route_1.rst``
+   * - 8
+     - tile
+     - global route
+     - -67.3
+     - -807
+     - -6.4
+     - 0
+     - not run
+     - 29,371
+     - 4,654
+     - ``tile_route_1.rst``
