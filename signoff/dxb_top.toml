@@ -54,8 +54,18 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 1.8]
+
+[[timing.port]]
+name     = "presetn"
+modes    = ["shift"]
+input_ns = [0.0, 1.8]
 
 [[timing.port]]
 name    = "core*"

@@ -96,12 +96,12 @@ set_output_delay {*}$apb_clock -min 0    $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# The chains shift only in shift mode, so here the scan ports get the whole
-# cycle with no outside budget, which keeps their hold checks
-set_input_delay  {*}$core_clock -max 0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# The chains shift only in shift mode. Here the scan ports take the slice
+# ports' budget, so that every port has one and keeps its hold check.
+set_input_delay  {*}$core_clock -max 470 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
