@@ -78,6 +78,17 @@ standard-cell area without taps.
      - 51,321
      - 10,467
      - ``top_place_1.rst``
+   * - 5b
+     - top
+     - placement, second setup repair after legalization
+     - +0.2
+     - 0
+     - +7.1 (ideal clock)
+     - not run
+     - not run
+     - 51,372
+     - --
+     - ``top_place_1.rst``
    * - 6
      - tile
      - placement, reorder depth 28

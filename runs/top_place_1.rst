@@ -6,7 +6,7 @@ Run record: top placement, first
 =====
 
 The top's flow was run from synthesis through floorplan, power grid and
-placement with repair (``make place-top``, 6 threads pinned to 6 cores). The
+placement with repair (``make place-top``, at most 6 threads on pinned cores). The
 tile entered as views written from its placed database
 (``make tile-views``): an abstract LEF and Liberty models at SS, FF and TT,
 each corner in a session of its own and with no driving cell on the clock.
@@ -64,74 +64,88 @@ netlist holds ``tile_reset_n[0]$_DFF_P_`` to ``tile_reset_n[7]$_DFF_P_``,
 one per tile.
 
 Legalization moved cells by up to 26.5 um and took setup from +0.2 ps after
-repair to -20.5 ps. The placement script now repairs setup once more on the
-legal placement.
+repair to -20.5 ps, mostly on the core reset's fanout (section 4). The
+placement script now repairs setup once more on the legal placement, which
+took the slack from -46.7 ps after the first legalization back to +0.2 ps,
+and the final legalization kept it.
 
 4 Results
 =========
 
 The top has 44,456 cells at synthesis (15,646 flops and 344 clock gates)
 against the plan's 16,000 and the specification's ceiling of 32,000.
-The results of the placeholder run and this run are listed below.
+The results of the placeholder run, the first pass on the placed tile and
+the final pass with the second repair are listed below.
 
-===========================  =====================  =====================
-Figure                       Placeholder tile       Placed tile views
-===========================  =====================  =====================
-die                          590 x 164.7 um         590 x 186.3 um
-logic cells after repair     51,623                 51,321
-setup WNS / TNS at SS        -38.4 / -600.7 ps      -20.5 / -462.6 ps
-hold WNS at FF               -16.4 ps               +7.3 ps
-SLVT share                   0.9%                   1.0%
-===========================  =====================  =====================
+===========================  ==================  ==================  ==================
+Figure                       Placeholder tile    First pass          Final
+===========================  ==================  ==================  ==================
+die                          590 x 164.7 um      590 x 186.3 um      590 x 186.3 um
+logic cells after repair     51,623              51,321              51,372
+setup WNS / TNS at SS        -38.4 / -600.7 ps   -20.5 / -462.6 ps   +0.2 / 0 ps
+hold WNS at FF               -16.4 ps            +7.3 ps             +7.1 ps
+SLVT share                   0.9%                1.0%                1.1%
+===========================  ==================  ==================  ==================
 
-The worst slack of each segment is listed below (ps, at SS).
+The worst slack of each segment in the final pass is listed below (ps, at
+SS).
 
 ===========================  ========  ==========================================
 Segment                      Slack     Endpoint
 ===========================  ========  ==========================================
-forward head to centre       +75.0     ``u_xbar_fwd/u_half1`` relay head request
-response head to centre      +31.4     ``u_xbar_rsp/u_half0`` relay head request
-forward centre               -3.3      ``u_xbar_fwd/u_half0`` output register
-response centre              -3.4      ``u_xbar_rsp/u_half0`` relay head request
-forward centre to port       +499.3    ``u_xbar_fwd/u_port0/out_data``
-response centre to tile      +471.6    ``u_tile7/xb_rsp_data[64]``
-tile to forward input        +579.5    ``u_xbar_fwd/u_in1/head_select``
-ring hop                     +543.1    ``u_tile1/ring_in_src[2]``
-configuration to tile        -1.9      ``u_tile7/cfg_data[12]``
-slice inputs / outputs       +69.3     / +227.7
-core inputs / outputs        +164.9    / +418.7
+forward head to centre       +69.9     ``u_xbar_fwd/u_half1`` relay head request
+response head to centre      +21.1     ``u_xbar_rsp/u_half0`` relay head request
+forward centre               +1.1      ``u_xbar_fwd/u_half1`` output register
+response centre              +0.6      ``u_xbar_rsp/u_half1`` output register
+forward centre to port       +484.3    ``u_xbar_fwd/u_port0/out_data``
+response centre to tile      +472.6    ``u_tile7/xb_rsp_data[54]``
+tile to forward input        +493.1    ``u_xbar_fwd/u_in1/head_select``
+ring hop                     +533.2    ``u_tile1/ring_in_src[2]``
+configuration to tile        +0.6      ``u_tile7/cfg_data[34]``
+slice inputs / outputs       +65.9     / +222.6
+core inputs / outputs        +163.4    / +413.9
 ===========================  ========  ==========================================
 
 The worst path is not a crossbar segment. The synchronized core reset
 (``u_core_reset_sync/stage2``, then the test-mode bypass) is a synchronous
 reset for every register of the crossbar and register file, and it crosses
-the strip through 17 buffers in one cycle::
+the strip through about 15 buffers in one cycle. In the first pass it missed
+by 20 ps::
 
     u_core_reset_sync/stage2$_DFF_P_/QN     72.49
     ...                                     (17 buffers)
     u_xbar_fwd/u_in1/pending[0]/D          877.42   slack -20.45
 
+In the final pass the same fanout ends at ``done_hold_any[9]`` with +0.2 ps.
+
 5 Early sign-off
 ================
 
-``signoff run signoff/dxb_top.toml --early`` on this database passed lock,
-placement (taps), exceptions and constrained in both modes. It noted that
-15,662 scan inputs have no driver yet, which an early run allows, and that
-the tile's paths were not judged, since the configuration names no Liberty
-for the tile that exists yet. It failed sdc: the limits give no
-``[[timing.port]]`` for the scan ports, for any port in shift mode, or any
-driver or load, so the SDC's values have nothing to be held to.
+``signoff run signoff/dxb_top.toml --early build/dxb_top/3_place.odb`` gave
+SIGNOFF PARTIAL with lock, placement (taps), exceptions, sdc (21 of 21) and
+constrained (12 of 12, both modes) passed. It noted that 15,662 scan inputs
+have no driver yet, which an early run allows, and that the tile's paths,
+unconstrained endpoints and unclocked registers were not judged, since the
+configuration's Liberty for the tile is the routed view, which does not
+exist yet. On the first pass the sdc check had failed for want of port
+entries in the limits for the scan ports and the shift mode.
 
 6 Open
 ======
 
-- The core reset's fanout misses setup by 20 ps. It needs reset registers
+- The core reset's fanout meets setup by 0.2 ps. It needs reset registers
   near each crossbar region, as the tiles already have, which is an RTL
   change.
 - The top has 44,456 cells at synthesis, over the ceiling of 32,000.
-- The scan chains are not stitched. Functional ``check_setup`` reports the
-  15,646 open scan inputs as unconstrained endpoints until they are.
-- Hold was not repaired, and the tile's views have no clock tree, so hold
+- The scan chains are not stitched. Functional ``check_setup`` in the flow
+  reports the 15,646 open scan inputs as unconstrained endpoints until they
+  are, so the placement script does not yet stop on it.
+- Hold was not repaired, and the tile's views have ideal clocks, so hold
   across the tile boundary is not yet meaningful.
-- The global-route congestion at the strip's cuts was not measured in this
-  run.
+- The congestion at the strip's cuts was not measured. With the router's
+  default settings, global routing of the placed top was still in maze
+  routing after 75 minutes. With the extra passes capped at 20, it had
+  reached the fourth after 11 minutes (about 2.5 minutes each) and was
+  stopped. Both runs needed extra passes after the first routing, so the
+  first routing left overflow, but its size and place are not known. The
+  strip's height of 70 um is still the plan's estimate.

@@ -12,7 +12,11 @@ read_db $out_dir/3_place.odb
 set adjustment 0.25
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 set_global_routing_layer_adjustment M2-$max_route_layer $adjustment
-global_route -allow_congestion -congestion_report_file $out_dir/reports/4_congestion.rpt
+# The router's extra rip-up passes are capped, because with the default
+# count it was still in maze routing after 75 minutes. The overflow that is
+# left is what this stage reports.
+global_route -allow_congestion -congestion_iterations 20 -verbose \
+  -congestion_report_file $out_dir/reports/4_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Cuts between columns
