@@ -174,13 +174,17 @@ module dxb_ring (
       assign wm_write[e] = (insert | pass_on) & (wm_write_pic == PIC);
       assign wm_erase[e] = wm_clear & (wm_clear_pic == PIC);
 
-      dxb_gated_register #(.WIDTH(12)) u_row (
-        .clk         (clk),
-        .enable      (wm_write[e]),
-        .test_enable (scan_en),
-        .d           (wm_write_row),
-        .q           (wm_row[e*12 +: 12])
-      );
+      // Control state, so the row keeps a load enable instead of a clock
+      // gate. Its enable comes from ring_in late in the cycle.
+      reg [11:0] row_q;
+
+      always @(posedge clk) begin
+        if (wm_write[e]) begin
+          row_q <= wm_write_row;
+        end
+      end
+
+      assign wm_row[e*12 +: 12] = row_q;
     end
   endgenerate
 

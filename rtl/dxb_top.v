@@ -277,8 +277,18 @@ module dxb_top (
   // Configuration bus and row-done status
   // --------------------------------------------------------------------------
 
-  // One register stage on the way to the tiles and the crossbars, because
-  // the bus and the crossbars' gate enables span the whole row of tiles.
+  // Two register stages on the way to the tiles and the crossbars, because
+  // the bus and the crossbars' gate enables span the whole row of tiles. The
+  // first sits by the register file and the second at the strip's centre,
+  // where its loads pull it.
+  reg         cfg_valid_q;
+  reg  [1:0]  cfg_op_q;
+  reg  [2:0]  cfg_port_q;
+  reg  [3:0]  cfg_index_q;
+  reg  [62:0] cfg_data_q;
+  reg         cg_open_q;
+  reg  [3:0]  margin_q;
+
   reg         tile_cfg_valid;
   reg  [1:0]  tile_cfg_op;
   reg  [2:0]  tile_cfg_port;
@@ -289,21 +299,31 @@ module dxb_top (
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
+      cfg_valid_q    <= 1'b0;
+      cg_open_q      <= 1'b0;
+      margin_q       <= 4'd3;
       tile_cfg_valid <= 1'b0;
       tile_cg_open   <= 1'b0;
       tile_margin    <= 4'd3;
     end else begin
-      tile_cfg_valid <= regs_cfg_valid;
-      tile_cg_open   <= regs_cg_open;
-      tile_margin    <= regs_margin;
+      cfg_valid_q    <= regs_cfg_valid;
+      cg_open_q      <= regs_cg_open;
+      margin_q       <= regs_margin;
+      tile_cfg_valid <= cfg_valid_q;
+      tile_cg_open   <= cg_open_q;
+      tile_margin    <= margin_q;
     end
   end
 
   always @(posedge clk) begin
-    tile_cfg_op    <= regs_cfg_op;
-    tile_cfg_port  <= regs_cfg_port;
-    tile_cfg_index <= regs_cfg_index;
-    tile_cfg_data  <= regs_cfg_data;
+    cfg_op_q       <= regs_cfg_op;
+    cfg_port_q     <= regs_cfg_port;
+    cfg_index_q    <= regs_cfg_index;
+    cfg_data_q     <= regs_cfg_data;
+    tile_cfg_op    <= cfg_op_q;
+    tile_cfg_port  <= cfg_port_q;
+    tile_cfg_index <= cfg_index_q;
+    tile_cfg_data  <= cfg_data_q;
   end
 
   // Row-done status

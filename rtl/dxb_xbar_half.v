@@ -27,6 +27,19 @@ module dxb_xbar_half #(
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronized reset is registered again beside this unit, so the
+  // crossbar's far columns get it in a cycle of their own. The crossbars
+  // then leave reset one cycle after the register file.
+  reg reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam ITEM_WIDTH = CTRL_WIDTH + DATA_WIDTH;
 
   wire [8*4-1:0]          head_request;
@@ -54,7 +67,7 @@ module dxb_xbar_half #(
         .DEPTH      (RELAY_DEPTH)
       ) u_relay (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .scan_en      (scan_en),
         .cg_open      (cg_open),
         .push         (push[r]),
@@ -97,7 +110,7 @@ module dxb_xbar_half #(
         .WIDTH (8)
       ) u_arb (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (reset_n),
         .enable  (out_enable[p]),
         .request (request),
         .grant   (grant[p*8 +: 8])
@@ -129,7 +142,7 @@ module dxb_xbar_half #(
   endgenerate
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       out_valid <= 4'd0;
     end else begin
       out_valid <= load;
@@ -148,7 +161,7 @@ module dxb_xbar_half #(
         // Starts empty, because the receiver hands out its own credits
         // after reset.
         always @(posedge clk) begin
-          if (!rst_n) begin
+          if (!reset_n) begin
             count <= 4'd0;
           end else if (load[p] != out_credit[p]) begin
             count <= load[p] ? count - 4'd1 : count + 4'd1;

@@ -35,6 +35,19 @@ module dxb_xbar_inbuf #(
   input  wire                    east_credit
 );
 
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronized reset is registered again beside this unit, so the
+  // crossbar's far columns get it in a cycle of their own. The crossbars
+  // then leave reset one cycle after the register file.
+  reg reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam RELAY_WIDTH   = $clog2(RELAY_DEPTH + 1);
   localparam PENDING_WIDTH = $clog2(DEPTH + 3);
   localparam WAIT_WIDTH    = $clog2(CREDIT_WAIT + 1);
@@ -145,7 +158,7 @@ module dxb_xbar_inbuf #(
         reg order_q;
 
         always @(posedge clk) begin
-          if (!rst_n) begin
+          if (!reset_n) begin
             order_q <= 1'b0;
           end else if (write_select[m]) begin
             order_q <= 1'b1;
@@ -200,7 +213,7 @@ module dxb_xbar_inbuf #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       valid        <= {DEPTH{1'b0}};
       head_select  <= {DEPTH*2{1'b0}};
       head_pending <= 2'b00;
@@ -244,7 +257,7 @@ module dxb_xbar_inbuf #(
 
   // The relay returns one credit per pop through a register at the centre.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       relay_count <= {2{RELAY_FULL}};
     end else begin
       if (send[0] != west_credit) begin
@@ -267,7 +280,7 @@ module dxb_xbar_inbuf #(
   assign returned    = !credit_open ? {PENDING_WIDTH{1'b0}} : (available > RETURN_MAX) ? RETURN_MAX : available;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       wait_count <= {WAIT_WIDTH{1'b0}};
       pending    <= INITIAL;
       in_credit  <= {CREDIT_WIDTH{1'b0}};

@@ -19,6 +19,19 @@ module dxb_xbar_port #(
   output reg              credit
 );
 
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronized reset is registered again beside this unit, so the
+  // crossbar's far columns get it in a cycle of their own. The crossbars
+  // then leave reset one cycle after the register file.
+  reg reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   wire data_clk;
 
   // ---------------------------------------------------------------------------
@@ -41,7 +54,7 @@ module dxb_xbar_port #(
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       out_valid <= 1'b0;
       credit    <= 1'b0;
     end else begin

@@ -50,6 +50,11 @@ simplemap dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$dff} %i
 setattr -set keep 1 dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$_DFF_P_} %i
 select -assert-count 8 dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$_DFF_P_} %i
 
+# The crossbar units' local reset registers are kept apart the same way, one
+# for each input buffer, half and port register
+simplemap w:reset_n %ci1 {t:$dff} %i
+setattr -set keep 1 w:reset_n %ci1 {t:$_DFF_P_} %i
+
 synth -top $design_name -flatten -noabc -run coarse:fine
 synth -top $design_name -noabc -run fine:check
 renames -wire
