@@ -35,7 +35,7 @@ load_ff   = 2
 
 [[timing.port]]
 name     = "ring_in_*"
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.500]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4
 
@@ -49,8 +49,8 @@ load_ff   = 4
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.700]
-output_ns = [0.0, 0.735]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.650]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 

@@ -71,13 +71,17 @@ set_input_delay  {*}$outside -min 0   $core_inputs
 set_output_delay {*}$outside -max 380 $core_outputs
 set_output_delay {*}$outside -min 0   $core_outputs
 
-# Registered at both ends: the tile keeps 215 ps from the pin to its edge
-# register and 180 ps from its register to the pin, the top the rest
-set_input_delay  {*}$outside -max 700 $top_inputs
+# Registered at both ends. The top's placed paths to and from the tile's
+# pins take at most 300 ps on the response bus and less elsewhere, so the
+# top keeps 600 ps in and 650 ps out. The tile's share covers a clock gate
+# enabled by an input, whose clock pin sits about 175 ps ahead of the mean
+# arrival, and a gated register that drives an output.
+set_input_delay  {*}$outside -max 600 $top_inputs
 set_input_delay  {*}$outside -min 0   $top_inputs
-set_output_delay {*}$outside -max 735 $top_outputs
+set_output_delay {*}$outside -max 650 $top_outputs
 set_output_delay {*}$outside -min 0   $top_outputs
 
-# Ring: the neighbour's slot register and up to 210 um of top wiring
-set_input_delay  {*}$outside -max 550 $ring_inputs
+# Ring: the neighbour's slot register at the tile's 265 ps and up to 210 um
+# of top wiring
+set_input_delay  {*}$outside -max 500 $ring_inputs
 set_input_delay  {*}$outside -min 0   $ring_inputs

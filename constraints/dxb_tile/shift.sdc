@@ -58,11 +58,11 @@ set_input_delay  {*}$outside -max 380 $core_inputs
 set_input_delay  {*}$outside -min 0   $core_inputs
 set_output_delay {*}$outside -max 380 $core_outputs
 set_output_delay {*}$outside -min 0   $core_outputs
-set_input_delay  {*}$outside -max 700 $top_inputs
+set_input_delay  {*}$outside -max 600 $top_inputs
 set_input_delay  {*}$outside -min 0   $top_inputs
-set_output_delay {*}$outside -max 735 $top_outputs
+set_output_delay {*}$outside -max 650 $top_outputs
 set_output_delay {*}$outside -min 0   $top_outputs
-set_input_delay  {*}$outside -max 550 $ring_inputs
+set_input_delay  {*}$outside -max 500 $ring_inputs
 set_input_delay  {*}$outside -min 0   $ring_inputs
 
 # A chain crosses between the top and the tile through a lockup latch in the

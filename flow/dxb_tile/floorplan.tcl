@@ -8,13 +8,13 @@
 
 # The width is the tile pitch of 72 um less a 6 um channel, so the crossbar
 # above keeps the spans it was planned for, and the height follows from the
-# area. The first synthesis gave 3,837 um2 of cells with scan flops. With 12%
-# growth for the clock tree, repair and hold buffers, 4,297 um2 of cells and
-# 37 um2 of taps at 62% need 6,991 um2 of core, or 109.3 um of height on a
-# 63.936 um wide core. Rounded up to 405 rows (109.35 um), placement
-# starts at 55.4%.
+# area. The first routed pass grew the cells by 21% from synthesis to global
+# route (the clock tree alone added 955 buffers) and reached 67.1%. With
+# 4,690 um2 of cells and taps expected at the end, 62% needs 7,565 um2 of
+# core, or 118.3 um of height on a 63.936 um wide core. Rounded up to 439
+# rows (118.53 um), placement starts at about 52%.
 set die_width   66.096
-set die_height  111.510
+set die_height  120.690
 set core_margin 1.08
 set core_width  [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
