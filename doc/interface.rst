@@ -545,6 +545,9 @@ normally.
 
 The top registers the synchronized core reset once near each tile, and the
 tile registers it once more, so a tile leaves reset one cycle after the top.
+Each crossbar input buffer, half and port register also registers it once
+beside itself, so the crossbars leave reset one cycle after the register
+file.
 Release skew between the block and a slice of up to 4 cycles is covered by
 ``CREDIT_WAIT``.
 

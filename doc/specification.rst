@@ -94,12 +94,12 @@ and ``dxb_clock_mux``.
 
 Data registers are gated finely. Each array entry, table entry and data
 pipeline stage has its own clock gate, and the flip-flops behind it have no
-hold multiplexer. Valid bits, pointers, counters, credits and state machines
-keep logic enables. Every gate takes ``scan_en`` on its test enable.
+hold multiplexer. Valid bits, pointers, counters, credits, the watermark
+table and state machines keep logic enables. Every gate takes ``scan_en`` on its test enable.
 
 The ``CTRL.cg_open`` bit forces the gates of payload registers open: read and
 write data, line addresses and reference words. The gates of the base
-table, the watermark table, the fetch queue and the header fields of every
+table, the fetch queue and the header fields of every
 buffered flit (kind, source, destination, tag, epoch) are never forced.
 With ``cg_open`` set, every payload entry loads its write bus in every cycle,
 while order, tags and credits stay correct. The bit exists for the
@@ -222,8 +222,9 @@ in the ``clk`` domain over a four-phase request and acknowledge pair, each
 through a two-stage synchronizer. The address, write flag and write data are
 held while the request is open, and the read data and error are held while
 the acknowledge is high. The register file writes the tiles' base tables and
-clears their watermark entries over a registered broadcast bus, which each
-tile decodes with its ``port_id``.
+clears their watermark entries over a broadcast bus, which each tile decodes
+with its ``port_id``. The bus is registered twice on its way, by the register
+file and at the strip's centre, so no stage spans more than about 370 um.
 
 4.3 Ring
 --------
