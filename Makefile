@@ -41,7 +41,8 @@ route_stage_inputs = $(FLOW_LIB)/report.tcl $(FLOW_LIB)/tree_report.tcl $(FLOW_L
 cts_inputs   = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB)/cts.tcl flow/$(1)/clock.tcl \
   $(call route_stage_inputs,$(1))
 grt_inputs   = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB)/grt.tcl $(call route_stage_inputs,$(1))
-route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(FLOW_LIB)/route.tcl $(call route_stage_inputs,$(1))
+route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/scan.tcl \
+  $(call route_stage_inputs,$(1))
 final_inputs = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB)/final.tcl $(call route_stage_inputs,$(1))
 gds_inputs   = $(BUILD)/$(1)/6_final.def $(FLOW_LIB)/stream.py flow/$(1)/setup.tcl
 view_inputs  = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(FLOW_LIB)/views.tcl \
@@ -171,8 +172,10 @@ tile: final-tile views-tile
 # Models, own checks and continuous integration
 # ----------------------------------------------------------------------------
 -include scripts/checks.mk
+-include scripts/scan_shift.mk
+-include scripts/flat_timing.mk
 
-.PHONY: model ci
+.PHONY: model ci signoff
 model:
 	bash model/murphi/run.sh
 	python3 model/dxb_ref.py --self-test
@@ -180,3 +183,7 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+# Every level from a clean checkout to GDS, then sign-off and own checks
+signoff:
+	bash scripts/signoff_all.sh

@@ -43,7 +43,7 @@ set synth_dont_use [concat $dont_use {SDF* ICG*}]
 # ----------------------------------------------------------------------------
 set site             asap7sc7p5t
 set final_util       0.62
-set util_growth      1.12
+set util_growth      1.20
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 set pin_hor_layer    M4

@@ -6,6 +6,7 @@ source flow/lib/common.tcl
 source flow/lib/floorplan_util.tcl
 source flow/lib/report.tcl
 source flow/lib/tree_report.tcl
+source flow/lib/scan.tcl
 
 step read
 read_db $out_dir/5_1_grt.odb
@@ -15,6 +16,11 @@ read_sdc_after_tree $sdc_func
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+
+# Ties and buffers left on a scan output's old net by an earlier stitching
+step dead_nets
+release_dead_nets
+
 step detailed_route
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 detailed_route \

@@ -138,7 +138,7 @@ proc stitch_scan_chains {} {
     set old_net [$out_term getNet]
     if {$old_net ne "NULL"} {
       $out_term disconnect
-      release_tie_net $old_net
+      release_dead_net $old_net
     }
     $out_term connect $previous
 
@@ -149,9 +149,12 @@ proc stitch_scan_chains {} {
   puts "scan: $count flops stitched into $scan_chains chains"
 }
 
-# The RTL ties each scan output low. Remove the tie cell once nothing else
-# reads its net.
-proc release_tie_net {net} {
+# The RTL ties each scan output low, and synthesis may put a buffer after
+# the tie. Once the port moves to the chain, the net that it leaves goes
+# with its driver, and so on back to the tie. A buffer left behind would
+# keep the port's net name, and write_verilog would then join it to the port
+# as a second driver.
+proc release_dead_net {net} {
   if {[llength [$net getBTerms]]} return
   set drivers {}
   foreach iterm [$net getITerms] {
@@ -159,10 +162,41 @@ proc release_tie_net {net} {
     lappend drivers [$iterm getInst]
   }
   foreach inst $drivers {
-    if {![string match TIE* [[$inst getMaster] getName]]} return
+    if {![regexp {^(TIE|BUF|HB|INV)} [[$inst getMaster] getName]]} return
   }
+  set inputs {}
   foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
+  foreach input $inputs {
+    release_dead_net $input
+  }
+}
+
+# Nets that drive nothing, left by an earlier run of the stitching
+proc release_dead_nets {} {
+  set dead {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set loads 1
+        break
+      }
+    }
+    if {!$loads && [llength [$net getITerms]]} {
+      lappend dead $net
+    }
+  }
+  foreach net $dead {
+    release_dead_net $net
+  }
+  puts "released [llength $dead] nets without loads"
 }
