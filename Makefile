@@ -11,7 +11,7 @@ export FLOW_HOME THREADS
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE synth-tile floorplan-tile place-tile image-tile check-tile early-tile \
-  cts-tile grt-tile route-tile final-tile views-tile tile
+  cts-tile grt-tile route-tile eco-tile final-tile views-tile tile
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -43,7 +43,8 @@ cts_inputs   = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB)/cts.tcl flow/$(1)/clock.tcl
 grt_inputs   = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB)/grt.tcl $(call route_stage_inputs,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/scan.tcl \
   $(call route_stage_inputs,$(1))
-final_inputs = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB)/final.tcl $(call route_stage_inputs,$(1))
+eco_inputs   = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB)/eco.tcl $(call route_stage_inputs,$(1))
+final_inputs = $(BUILD)/$(1)/5_2_eco.odb $(FLOW_LIB)/final.tcl $(call route_stage_inputs,$(1))
 gds_inputs   = $(BUILD)/$(1)/6_final.def $(FLOW_LIB)/stream.py flow/$(1)/setup.tcl
 view_inputs  = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(FLOW_LIB)/views.tcl \
   $(FLOW_LIB)/platform.tcl flow/$(1)/setup.tcl $(call setting,$(1),sdc_func)
@@ -66,7 +67,10 @@ $(BUILD)/%/5_1_grt.sha: $(BUILD)/%/4_cts.odb FORCE
 $(BUILD)/%/5_route.sha: $(BUILD)/%/5_1_grt.odb FORCE
 	@$(FLOW_LIB)/stamp.sh $@ $(call route_inputs,$*)
 
-$(BUILD)/%/6_final.sha: $(BUILD)/%/5_route.odb FORCE
+$(BUILD)/%/5_2_eco.sha: $(BUILD)/%/5_route.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $@ $(call eco_inputs,$*)
+
+$(BUILD)/%/6_final.sha: $(BUILD)/%/5_2_eco.odb FORCE
 	@$(FLOW_LIB)/stamp.sh $@ $(call final_inputs,$*)
 
 $(BUILD)/%/6_final_gds.sha: $(BUILD)/%/6_final.odb FORCE
@@ -102,6 +106,10 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.sha
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sha
 	$(stage_env) $(openroad) -log $(@D)/5_route.log $(FLOW_LIB)/route.tcl
 
+# Last setup and hold misses, repaired on extracted parasitics
+$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.sha
+	$(stage_env) $(openroad) -log $(@D)/5_2_eco.log $(FLOW_LIB)/eco.tcl
+
 # The final stage writes the DEF, netlist and SPEF beside its database
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sha
 	$(stage_env) $(openroad) -log $(@D)/6_final.log $(FLOW_LIB)/final.tcl
@@ -132,6 +140,7 @@ image-%: $(BUILD)/%/3_place.png ;
 cts-%: $(BUILD)/%/4_cts.odb ;
 grt-%: $(BUILD)/%/5_1_grt.odb ;
 route-%: $(BUILD)/%/5_route.odb ;
+eco-%: $(BUILD)/%/5_2_eco.odb ;
 final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds ;
 views-%: $(BUILD)/%/views.done ;
 
@@ -159,6 +168,7 @@ early-tile: early-dxb_tile
 cts-tile: cts-dxb_tile
 grt-tile: grt-dxb_tile
 route-tile: route-dxb_tile
+eco-tile: eco-dxb_tile
 final-tile: final-dxb_tile
 views-tile: views-dxb_tile
 tile: final-tile views-tile

@@ -42,6 +42,9 @@ top      16,000 cells    44,456 cells         relay FIFOs and two-head input
                                               buffers, 15,646 flip-flops
 =======  ==============  ===================  ================================
 
+At the RTL freeze (section 10) the tile synthesizes to 24,812 cells and the
+top to 45,075, including the eight tile instances.
+
 1.2 Performance
 ---------------
 
@@ -260,21 +263,23 @@ origin at the die's south-west corner.
 ======================  ==========================  =====================
 Region                  Place                       Size
 ======================  ==========================  =====================
-die                     origin (0, 0)               590 x 186.3
+die                     origin (0, 0)               590 x 195.48
 south port strip        y 0 to 4.05                 full width
-tile t                  x = 10.368 + 72t, y = 4.05  66.096 x 111.51
+tile t                  x = 10.368 + 72t, y = 4.05  66.096 x 120.69
 channels                between tiles               5.904 wide (limit 10)
-crossbar strip          y 115.56 to 185.76          70.2 high
+crossbar strip          y 124.74 to 194.94          70.2 high
 ======================  ==========================  =====================
 
-The tile's outline comes from its area at first synthesis with scan
-flip-flops (3,837 um2), 12% growth for the clock tree and repair, and its
-taps, at 62% utilization at the end of the flow::
+The tile's outline comes from its cell area and taps at 62% utilization at
+the end of the flow. The first outline allowed 12% growth from synthesis for
+the clock tree and repair, and the first global route reached 67.1%
+(runs table, run 8), a growth of 21%. With 4,690 um2 of cells and taps
+expected at the end::
 
-    (3,837 x 1.12 + 37) / 0.62 = 6,991 um2 of core
+    4,690 / 0.62 = 7,565 um2 of core, 118.3 um high on a 63.936 um core
 
 The width is held to the tile pitch of 72 um less a channel, so the height
-follows, 21.5 um more than the 90 um first planned. The tile's origin and
+follows, 30.7 um more than the 90 um first planned. The tile's origin and
 pitch are multiples of 0.576 um, so every copy meets the routing tracks at
 the same offset.
 
@@ -359,8 +364,25 @@ write buffers' payload registers still load their write buses in every
 cycle.
 
 In its window the run carries 0.67 forward flits and 0.67 responses per port
-per cycle and accepts one row-done per core every 8 cycles. On the RTL,
-17.4% of the block's 61,360 flip-flop bits toggle per cycle on average,
+per cycle and accepts one row-done per core every 8 cycles. On the frozen
+RTL, 17.65% of the block's 63,834 flip-flop bits toggle per cycle on average,
 against the specification's 10%. This is below the plan's estimate of 30%
 to 40%, because the fetch queues and base tables, which hold a third of the
 bits, are not forced open by ``cg_open``.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit fa7b7f8. That commit's signoff coverage runs
+give 100% of lines and branches in the tile, and 100% of lines and 99.1% of
+branches at the top. The two branches not taken at the top are the test-mode
+reset bypasses (``rtl/dxb_top.v``, lines 200 and 201), which the functional
+bench never selects and which scan capture uses. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test, and each
+such change is listed below with its reason.
+
+=========  ==========================================  ===========================
+Commit     Change                                      Reason
+=========  ==========================================  ===========================
+--         none yet                                    --
+=========  ==========================================  ===========================

@@ -44,13 +44,15 @@ start_step tile-function signoff run signoff/dxb_tile.toml --only lock,design,be
 start_step top-function  signoff run signoff/dxb_top.toml  --only lock,design,bench,mutants -j 4 --out build/ci/signoff/top-function
 
 # ----------------------------------------------------------------------------
-# Tile flow through placement and its checks, then the top's synthesis,
-# which reads the views of the placed tile
+# Tile flow through placement and its checks, the scan shift simulation of
+# its placed netlist, then the top's synthesis, which reads the views of the
+# placed tile
 # ----------------------------------------------------------------------------
 
 start_step tile-flow bash -c '
   make place-tile THREADS=6 &&
   make check-tile &&
+  make -f scripts/scan_shift.mk scan-shift-tile scan-shift-bad &&
   signoff run signoff/dxb_tile.toml --early build/dxb_tile/3_place.odb -j 2 --out build/ci/signoff/tile-early &&
   make synth-top &&
   signoff run signoff/dxb_top.toml --early build/dxb_top/1_synth.v -j 2 --out build/ci/signoff/top-early'

@@ -8,7 +8,7 @@ source flow/lib/report.tcl
 source flow/lib/tree_report.tcl
 
 step read
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_2_eco.odb
 timing_setup
 read_sdc_after_tree $sdc_func
 
