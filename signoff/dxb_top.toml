@@ -2,7 +2,7 @@
 # dxb_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/dxb_top.limits.toml"
+include = ["signoff/dxb_top.limits.toml", "signoff/dxb_top.power.toml"]
 design  = "designs/dxb_top.json"
 patience = 4
 
