@@ -35,6 +35,10 @@ step() {
 step tile           make tile THREADS=8
 step top            make top
 
+# The committed feed points must be those of the floorplan just built
+step power-sources  bash -c "scripts/power_sources.py build/dxb_top/bump_pads.txt $logs/power.toml &&
+  diff signoff/dxb_top.power.toml $logs/power.toml"
+
 # ----------------------------------------------------------------------------
 # Sign-off at both levels
 # ----------------------------------------------------------------------------
