@@ -37,7 +37,9 @@ step top            make top
 
 # The committed feed points must be those of the floorplan just built
 step power-sources  bash -c "scripts/power_sources.py build/dxb_top/bump_pads.txt $logs/power.toml &&
-  diff signoff/dxb_top.power.toml $logs/power.toml"
+  diff signoff/dxb_top.power.toml $logs/power.toml &&
+  scripts/tile_sources.py build/dxb_top/6_final.def build/dxb_tile/dxb_tile.lef $logs/tile_power.toml &&
+  diff signoff/dxb_tile.power.toml $logs/tile_power.toml"
 
 # ----------------------------------------------------------------------------
 # Sign-off at both levels

@@ -2,7 +2,7 @@
 # dxb_tile.toml : sign-off configuration of the port tile
 # ============================================================================
 
-include = "signoff/dxb_tile.limits.toml"
+include = ["signoff/dxb_tile.limits.toml", "signoff/dxb_tile.power.toml"]
 design  = "designs/dxb_tile.json"
 
 [files]
