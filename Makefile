@@ -133,10 +133,15 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb $(FLOW_LIB)/image.tcl
 	$(stage_env) QT_QPA_PLATFORM=offscreen $(openroad) -log $(@D)/3_place_image.log \
 	  $(FLOW_LIB)/image.tcl
 
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.odb $(FLOW_LIB)/image.tcl
+	$(stage_env) STAGE=6_final QT_QPA_PLATFORM=offscreen $(openroad) -log $(@D)/6_final_image.log \
+	  $(FLOW_LIB)/image.tcl
+
 synth-%: $(BUILD)/%/1_synth.v ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 place-%: $(BUILD)/%/3_place.odb ;
 image-%: $(BUILD)/%/3_place.png ;
+image-routed-%: $(BUILD)/%/6_final.png ;
 cts-%: $(BUILD)/%/4_cts.odb ;
 grt-%: $(BUILD)/%/5_1_grt.odb ;
 route-%: $(BUILD)/%/5_route.odb ;
@@ -163,6 +168,7 @@ synth-tile: synth-dxb_tile
 floorplan-tile: floorplan-dxb_tile
 place-tile: place-dxb_tile
 image-tile: image-dxb_tile
+image-routed-tile: image-routed-dxb_tile
 check-tile: check-dxb_tile
 early-tile: early-dxb_tile
 cts-tile: cts-dxb_tile

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : picture of the placed block
+# image.tcl : picture of a placed or routed block
 # ============================================================================
 
 source flow/lib/platform.tcl
@@ -10,11 +10,12 @@ read_lef $tech_lef
 foreach lef [cell_lefs $vt_list] {
   read_lef $lef
 }
-read_db $out_dir/3_place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+read_db $out_dir/$stage.odb
 
 # Drawn without a window, which takes an absolute path. The supply straps
 # are hidden so the cells show.
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 save_image -resolution [expr {$height / 1000}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file normalize $out_dir/3_place.png]
+  [file normalize $out_dir/$stage.png]
