@@ -122,3 +122,47 @@ standard-cell area without taps.
      - 29,371
      - 4,654
      - ``tile_route_1.rst``
+   * - 9
+     - tile
+     - placement, frozen RTL, 120.69 um outline
+     - +0.6
+     - 0
+     - +9.8 (ideal clock)
+     - --
+     - --
+     - 25,634
+     - 4,176
+     - ``tile_route_2.rst``
+   * - 10
+     - tile
+     - clock tree
+     - 0.0
+     - 0
+     - +1.2
+     - --
+     - --
+     - 29,031
+     - 4,615
+     - ``tile_route_2.rst``
+   * - 11
+     - tile
+     - global route
+     - -44.7
+     - -44.7
+     - -18.5
+     - 0
+     - --
+     - 30,322
+     - 4,727
+     - ``tile_route_2.rst``
+   * - 12
+     - tile
+     - detailed route, stopped unfinished
+     - --
+     - --
+     - --
+     - --
+     - see record
+     - --
+     - --
+     - ``tile_route_2.rst``
