@@ -20,13 +20,34 @@ buffer_ports -inputs -outputs
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
-set_global_routing_layer_adjustment M2-$max_route_layer 0.25
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
 # The crossbar regions pull against wirelength, and with the stock step
 # size the placer diverged (GPL-0307)
 global_placement -density $place_density -max_phi_coef $place_max_phi -pad_left 1 -pad_right 1
+
+# At 60% density the crossbar centres needed up to twice the horizontal
+# tracks at the first global route. Every lower density with the regions in
+# place diverged, so the cells of the column and register regions are held
+# where the first pass put them, the regions are dropped, and the rest is
+# spread again at a lower density. The held cells keep the overflow above
+# 0.13, so the pass stops at 0.15.
+set held {}
+foreach region [[ord::get_db_block] getRegions] {
+  if {[string match half* [$region getName]]} continue
+  foreach group [$region getGroups] {
+    lappend held {*}[$group getInsts]
+  }
+}
 release_unit_regions
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+global_placement -skip_initial_place -density $spread_density -overflow 0.15 -pad_left 1 -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_stage 3_1_global_place
 

@@ -73,7 +73,10 @@ set tile_halo_y   0.54
 
 set pin_hor_layer M4
 set pin_ver_layer M5
-set min_route_layer M1
+
+# Signal wires start on M2. M1 holds the cells' pins and the router reaches
+# them from M2.
+set min_route_layer M2
 set max_route_layer M7
 
 # ----------------------------------------------------------------------------
@@ -85,13 +88,45 @@ set scan_flop_map {
   DFFHQNx3 SDFHx3
 }
 set scan_enable   scan_en
+set scan_chains   16
+set scan_in       scan_in
+set scan_out      scan_out
+set scan_not_last {*/stage1*}
+set lockup_cell   DLLx1_ASAP7_75t_R
+set tile_chains   2
+set tile_reports  [expr {[info exists ::env(TILE_REPORTS)] ? $::env(TILE_REPORTS) : "build/dxb_tile/reports"}]
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density  0.60
 set place_max_phi  1.02
+set spread_density 0.40
 set derate_early   0.95
 set derate_late    1.05
 set setup_margin   0
 set max_slvt_share 0.28
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk runs along the middle of the strip from the clock pin and splits
+# at the strip's centre into a balanced tree with one tap per column
+set clock_wire_layer  M5
+set trunk_buffer      BUFx16f_ASAP7_75t_R
+set trunk_repeaters   {100 200}
+set apb_clock_mux     u_apb_clock_mux/u_mux
+set hold_margin       5
+set min_clock_layer   M4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set feed_buffer       BUFx4_ASAP7_75t_R
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

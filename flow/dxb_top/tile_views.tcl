@@ -42,12 +42,27 @@ foreach lib [liberty_files $lib_dir $corner $vt_list] {
 }
 read_db $tile_db
 
+# Once the tile has its clock tree, the clock is propagated, so the view's
+# clock tree path carries the tile's insertion delay and the top's tree is
+# balanced to it. A routed tile brings its own parasitics.
+set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+set ::clock_tree_built [expr {[llength [$clock_net getITerms]] < 50}]
+source $platform_dir/setRC.tcl
+set spef [file rootname $tile_db].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
 # The clock port gets no driving cell here, because write_timing_model
 # would add its delay to every arc of the view
 set ::timing_model 1
 read_sdc $sdc_func
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+}
 
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
   $view_dir/${design_name}_$view.lib

@@ -1,11 +1,15 @@
 # ============================================================================
-# top.mk : dxb_top synthesis, floorplan and placement targets
+# top.mk : dxb_top flow targets from synthesis to GDS
 # ============================================================================
 
 TOP_OUT     ?= build/dxb_top
 TOP_THREADS ?= 6
-TILE_DB     ?= build/dxb_tile/3_place.odb
 TILE_VIEWS  ?= build/dxb_tile/views
+TILE_GDS    ?= build/dxb_tile/6_final.gds
+
+# The views come from the tile's most advanced database that has a clock
+# tree, so that the top's tree is balanced to its insertion delay
+TILE_DB     ?= $(firstword $(wildcard build/dxb_tile/6_final.odb build/dxb_tile/4_cts.odb) build/dxb_tile/3_place.odb)
 
 TOP_RTL     := $(shell tclsh flow/lib/setting.tcl dxb_top rtl_files)
 TOP_SDC     := constraints/dxb_top/func.sdc constraints/dxb_top/shift.sdc
@@ -17,7 +21,8 @@ TOP_SESSION := flow/dxb_top/session.tcl flow/dxb_top/setup.tcl flow/lib/common.t
                flow/lib/platform.tcl flow/lib/floorplan_util.tcl flow/lib/report.tcl \
                $(foreach view,slow fast,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
-.PHONY: tile-views synth-top floorplan-top place-top congestion-top image-top
+.PHONY: tile-views synth-top floorplan-top place-top congestion-top image-top \
+        scan-top cts-top grt-top route-top final-top gds-top top
 
 tile-views:     $(foreach view,slow fast typical,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
@@ -26,6 +31,13 @@ floorplan-top:  $(TOP_OUT)/2_floorplan.odb
 place-top:      $(TOP_OUT)/3_place.odb
 congestion-top: $(TOP_OUT)/reports/4_cuts.txt
 image-top:      $(TOP_OUT)/dxb_top_placed.png
+scan-top:       $(TOP_OUT)/3_scan.odb
+cts-top:        $(TOP_OUT)/4_cts.odb
+grt-top:        $(TOP_OUT)/5_1_grt.odb
+route-top:      $(TOP_OUT)/5_route.odb
+final-top:      $(TOP_OUT)/6_final.odb
+gds-top:        $(TOP_OUT)/6_final.gds
+top:            gds-top
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -62,8 +74,45 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_SESSION) $(TOP_SDC) flo
                         flow/dxb_top/scan_enable.tcl flow/dxb_top/place_report.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/3_place.log flow/dxb_top/place.tcl
 
-$(TOP_OUT)/reports/4_cuts.txt: $(TOP_OUT)/3_place.odb $(TOP_SESSION) flow/dxb_top/congestion.tcl
+$(TOP_OUT)/reports/4_cuts.txt: $(TOP_OUT)/3_place.odb $(TOP_SESSION) flow/dxb_top/congestion.tcl \
+                               flow/dxb_top/cuts.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/4_congestion.log flow/dxb_top/congestion.tcl
+
+# The chains read the tile's own chain lengths for their report
+$(TOP_OUT)/3_scan.odb: $(TOP_OUT)/3_place.odb $(TOP_SESSION) $(TOP_SDC) flow/dxb_top/scan.tcl \
+                       flow/lib/scan.tcl build/dxb_tile/reports/scan_chains.txt
+	$(TOP_ROAD) -log $(TOP_OUT)/3_scan.log flow/dxb_top/scan.tcl
+
+TOP_TREE := flow/lib/tree_report.tcl flow/dxb_top/clock_report.tcl
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_scan.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/cts.tcl
+	$(TOP_ROAD) -log $(TOP_OUT)/4_cts.log flow/dxb_top/cts.tcl
+
+$(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/grt.tcl \
+                        flow/dxb_top/cuts.tcl flow/dxb_top/tile_feeds.tcl
+	$(TOP_ROAD) -log $(TOP_OUT)/5_1_grt.log flow/dxb_top/grt.tcl
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_SESSION) flow/dxb_top/route.tcl
+	$(TOP_ROAD) -log $(TOP_OUT)/5_route.log flow/dxb_top/route.tcl
+
+# The final stage writes the DEF, netlist and SPEF beside its database
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_route.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/final.tcl
+	$(TOP_ROAD) -log $(TOP_OUT)/6_final.log flow/dxb_top/final.tcl
+
+$(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef: $(TOP_OUT)/6_final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The tile's GDS is not a prerequisite, so that a top run never starts the
+# tile's flow. Its stamp fails at once while the tile has no GDS.
+$(TOP_OUT)/6_final_gds.sha: FORCE
+	@flow/lib/stamp.sh $@ $(TOP_OUT)/6_final.def flow/dxb_top/stream.py $(TILE_GDS) $(TILE_VIEWS)/dxb_tile.lef
+
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final_gds.sha
+	$(PYTHON_EXE) flow/dxb_top/stream.py $(TOP_OUT)/6_final.def $@ dxb_top $(TILE_VIEWS)/dxb_tile.lef \
+	  $(TILE_GDS) dxb_tile $(shell tclsh flow/lib/setting.tcl dxb_top vt_list) > $(TOP_OUT)/6_final_gds.log
 
 # ----------------------------------------------------------------------------
 # Picture

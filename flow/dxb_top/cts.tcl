@@ -1,0 +1,167 @@
+# ============================================================================
+# cts.tcl : dxb_top clock trunk, tree and repair
+# ============================================================================
+
+source $::env(BLOCK_DIR)/session.tcl
+source flow/lib/tree_report.tcl
+source $block_dir/clock_report.tcl
+
+step read
+read_db $out_dir/3_scan.odb
+read_sdc_checked $sdc_func
+timing_setup
+unset_case_analysis [get_ports $scan_enable]
+
+set block [ord::get_db_block]
+set tile  [[ord::get_db] findMaster $tile_master]
+set tile_width   [microns [$tile getWidth]]
+set strip_bottom [expr {$tile_y + [microns [$tile getHeight]]}]
+set strip_top    [microns [[$block getCoreArea] yMax]]
+set trunk_y      [expr {($strip_bottom + $strip_top) / 2}]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+step trunk
+
+proc column_x {column} {
+  global tile_x0 tile_pitch tile_width
+  expr {$tile_x0 + $column * $tile_pitch + $tile_width / 2}
+}
+
+proc trunk_buffer {name x input} {
+  global block trunk_master trunk_y
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [dbu $x] [dbu $trunk_y]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Name of the trunk buffer that drives a net
+proc trunk_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  stage_fail "no trunk buffer drives [$net getName]"
+}
+
+# A buffer midway between the first and last column it serves drives one
+# buffer for each half of them, down to one tap over every column. Every
+# branch of one level has the same length, so the taps are balanced.
+proc split_trunk {input first last} {
+  global taps
+  set x [expr {([column_x $first] + [column_x $last]) / 2}]
+  if {$first == $last} {
+    set delayed [trunk_buffer clock_tap_${first}_delay $x $input]
+    dict set taps $first [trunk_buffer clock_tap_$first $x $delayed]
+    return
+  }
+  set output [trunk_buffer clock_trunk_${first}_$last $x $input]
+  set middle [expr {($first + $last) / 2}]
+  split_trunk $output $first $middle
+  split_trunk $output [expr {$middle + 1}] $last
+}
+
+# Every sink of the clock port moves to the tap over its column
+set clock_net [[$block findBTerm $clock_port] getNet]
+set sinks [$clock_net getITerms]
+
+set net $clock_net
+foreach x $trunk_repeaters {
+  set net [trunk_buffer clock_trunk_repeater_[expr {int($x)}] $x $net]
+}
+set taps {}
+split_trunk $net 0 7
+
+# Each tile's clk pin gets a buffer of its own on the trunk net one level
+# above its column's tap, which is two buffers deep, so that the tile's own
+# tree stands in for the tap, the tap's tree and its clock gates, and its
+# registers are clocked with the top's. As a macro sink below the tap the
+# pin was clocked about 200 ps late, on a buffer beside the tap 87 ps late,
+# and on a buffer one level up with a tap of one buffer 30 to 50 ps late at
+# SS and 60 to 75 ps late at FF.
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set column [expr {int(floor(([microns $x] - $tile_x0 + ($tile_pitch - $tile_width) / 2) / $tile_pitch))}]
+  set column [expr {max(0, min(7, $column))}]
+  $iterm disconnect
+  if {[[$inst getMaster] isBlock]} {
+    set parent [$block findInst [trunk_driver [[[$block findInst clock_tap_${column}_delay] findITerm A] getNet]]]
+    set feed [[$parent findITerm A] getNet]
+    $iterm connect [trunk_buffer clock_tile_$column [column_x $column] $feed]
+  } else {
+    $iterm connect [dict get $taps $column]
+  }
+}
+puts "clock trunk: [llength $sinks] sinks on [dict size $taps] taps"
+
+# ----------------------------------------------------------------------------
+# Tree below the taps
+# ----------------------------------------------------------------------------
+
+# The tree builder is given the taps and every gated clock net as roots, so
+# that it leaves the trunk and the tile branches as built. Given the clock
+# alone, it built an H-tree on every trunk net as well and balanced the
+# whole clock to its slowest gated branch, about 1.1 ns at SS.
+step clock_tree
+set clock_nets [dict values $taps]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[$inst findITerm GCLK] getNet]
+  } elseif {[inst_path $inst] eq $apb_clock_mux} {
+    lappend clock_nets [[$inst findITerm Y] getNet]
+  }
+}
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The names go as one plain string, since the builder splits it at spaces
+# and the brace quoting of a Tcl list would become part of the escaped names
+clock_tree_synthesis \
+  -clk_nets [join [lmap net $clock_nets {$net getName}] " "] \
+  -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 20 \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 4_cts_tree
+report_tile_clock 4_cts_tree
+
+# ----------------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------------
+read_sdc_after_tree $sdc_func
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+step repair_timing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+step report
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_tree 4_cts
+report_tile_clock 4_cts
+write_db $out_dir/4_cts.odb
+step done

@@ -1,0 +1,61 @@
+# ============================================================================
+# grt.tcl : dxb_top global route, cuts and repair
+# ============================================================================
+
+source $::env(BLOCK_DIR)/session.tcl
+source flow/lib/tree_report.tcl
+source $block_dir/clock_report.tcl
+source $block_dir/cuts.tcl
+
+step read
+read_db $out_dir/4_cts.odb
+timing_setup
+read_sdc_after_tree $sdc_func
+
+# ----------------------------------------------------------------------------
+# Tile feed buffers
+# ----------------------------------------------------------------------------
+step tile_feeds
+source $block_dir/tile_feeds.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+step global_route
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Without -allow_congestion the router stops the stage on any overflow
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $out_dir/reports/5_1_congestion.rpt
+report_cuts $out_dir/reports/5_1_cuts.txt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on global route parasitics
+# ----------------------------------------------------------------------------
+
+step repair_timing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -verbose \
+  -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+step report
+report_stage 5_1_grt
+report_clock_tree 5_1_grt
+report_tile_clock 5_1_grt
+write_db $out_dir/5_1_grt.odb
+step done
