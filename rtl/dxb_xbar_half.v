@@ -28,16 +28,19 @@ module dxb_xbar_half #(
 );
 
   // ---------------------------------------------------------------------------
-  // Local reset
+  // Local reset and cg_open
   // ---------------------------------------------------------------------------
 
-  // The synchronized reset is registered again beside this unit, so the
-  // crossbar's far columns get it in a cycle of their own. The crossbars
-  // then leave reset one cycle after the register file.
+  // The synchronized reset and cg_open are registered again beside this
+  // unit, so the crossbar's far columns get them in a cycle of their own.
+  // The crossbars then leave reset one cycle after the register file, and
+  // see cg_open one cycle after the tiles.
   reg reset_n;
+  reg cg_open_q;
 
   always @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_n   <= rst_n;
+    cg_open_q <= cg_open;
   end
 
   localparam ITEM_WIDTH = CTRL_WIDTH + DATA_WIDTH;
@@ -69,7 +72,7 @@ module dxb_xbar_half #(
         .clk          (clk),
         .rst_n        (reset_n),
         .scan_en      (scan_en),
-        .cg_open      (cg_open),
+        .cg_open      (cg_open_q),
         .push         (push[r]),
         .push_dest    (push_dest[r*2 +: 2]),
         .push_ctrl    (push_ctrl[r*CTRL_WIDTH +: CTRL_WIDTH]),
@@ -127,7 +130,7 @@ module dxb_xbar_half #(
 
       dxb_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (load[p] | cg_open),
+        .enable      (load[p] | cg_open_q),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
       );

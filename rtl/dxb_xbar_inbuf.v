@@ -36,16 +36,19 @@ module dxb_xbar_inbuf #(
 );
 
   // ---------------------------------------------------------------------------
-  // Local reset
+  // Local reset and cg_open
   // ---------------------------------------------------------------------------
 
-  // The synchronized reset is registered again beside this unit, so the
-  // crossbar's far columns get it in a cycle of their own. The crossbars
-  // then leave reset one cycle after the register file.
+  // The synchronized reset and cg_open are registered again beside this
+  // unit, so the crossbar's far columns get them in a cycle of their own.
+  // The crossbars then leave reset one cycle after the register file, and
+  // see cg_open one cycle after the tiles.
   reg reset_n;
+  reg cg_open_q;
 
   always @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_n   <= rst_n;
+    cg_open_q <= cg_open;
   end
 
   localparam RELAY_WIDTH   = $clog2(RELAY_DEPTH + 1);
@@ -125,7 +128,7 @@ module dxb_xbar_inbuf #(
 
       dxb_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (write_select[k] | cg_open),
+        .enable      (write_select[k] | cg_open_q),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
       );

@@ -20,16 +20,19 @@ module dxb_xbar_port #(
 );
 
   // ---------------------------------------------------------------------------
-  // Local reset
+  // Local reset and cg_open
   // ---------------------------------------------------------------------------
 
-  // The synchronized reset is registered again beside this unit, so the
-  // crossbar's far columns get it in a cycle of their own. The crossbars
-  // then leave reset one cycle after the register file.
+  // The synchronized reset and cg_open are registered again beside this
+  // unit, so the crossbar's far columns get them in a cycle of their own.
+  // The crossbars then leave reset one cycle after the register file, and
+  // see cg_open one cycle after the tiles.
   reg reset_n;
+  reg cg_open_q;
 
   always @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_n   <= rst_n;
+    cg_open_q <= cg_open;
   end
 
   wire data_clk;
@@ -40,7 +43,7 @@ module dxb_xbar_port #(
 
   dxb_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (in_valid | cg_open),
+    .enable      (in_valid | cg_open_q),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

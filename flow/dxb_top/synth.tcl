@@ -50,10 +50,10 @@ simplemap dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$dff} %i
 setattr -set keep 1 dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$_DFF_P_} %i
 select -assert-count 8 dxb_top/w:tile_reset_n %ci1 {dxb_top/t:$_DFF_P_} %i
 
-# The crossbar units' local reset registers are kept apart the same way, one
-# for each input buffer, half and port register
-simplemap w:reset_n %ci1 {t:$dff} %i
-setattr -set keep 1 w:reset_n %ci1 {t:$_DFF_P_} %i
+# The crossbar units' local reset and cg_open registers are kept apart the
+# same way, one of each for every input buffer, half and port register
+simplemap w:reset_n w:cg_open_q %ci1 {t:$dff} %i
+setattr -set keep 1 w:reset_n w:cg_open_q %ci1 {t:$_DFF_P_} %i
 
 synth -top $design_name -flatten -noabc -run coarse:fine
 synth -top $design_name -noabc -run fine:check
