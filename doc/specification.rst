@@ -381,8 +381,13 @@ bench never selects and which scan capture uses. After the freeze, an RTL
 change needs a reason from a report, a review or a failing test, and each
 such change is listed below with its reason.
 
-=========  ==========================================  ===========================
-Commit     Change                                      Reason
-=========  ==========================================  ===========================
---         none yet                                    --
-=========  ==========================================  ===========================
+=========  ============================================  ==================================
+Commit     Change                                        Reason
+=========  ============================================  ==================================
+f94ba62    every crossbar input buffer, half and port    the top's clock tree: setup misses
+           register registers ``cg_open`` beside itself  by 82 ps, and 17 of the 20 worst
+                                                         endpoints are the one-cycle
+                                                         ``cg_open`` fanout to the gate
+                                                         enables (run record of the top's
+                                                         routing, section 7)
+=========  ============================================  ==================================

@@ -51,3 +51,65 @@ reroute that follows it left scan shift paths between neighbouring reorder
 entries at -18.5 ps at FF, where the two flops' clocks differ by 54 ps.
 Both kinds are left to the ECO stage, which repairs on extracted
 parasitics of the routed tile.
+
+3 Detailed route
+================
+
+Before detailed routing the stage removed the tie cell and buffer that the
+first stitching had left on the two old ``scan_out`` nets (the scan shift
+simulation found them as second drivers of the ports in the written
+netlist). Detailed routing then ran on 8 threads, with these violations
+after each pass:
+
+=====  ===========  ============
+Pass   Violations   Time
+=====  ===========  ============
+0      --           about 40 min
+1      3,501        about 40 min
+2      3,146        about 43 min
+3      2,349 (at    about 40 min
+       its start)
+=====  ===========  ============
+
+After pass 2 most of them were spacing on M3 (906), end-of-line keep-outs
+on M2 (585) and M3 (208), and shorts on M3 (200)::
+
+    Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing   87     74      0    906      0     92      0     37
+    eolKeepOut       0    585      0    208      0    174      0     33
+    Short            0     67      5    200      1     61      1      9
+
+Each pass took over five hours of processor time. The run was stopped in
+its fourth pass, because at that rate it could not end within the session,
+so the stage wrote no database. The cause is in
+the placement. The unit regions share the core by cell area, but the
+reorder buffer's column (20 um wide) is packed at 70% to 73% of its area
+at placement while the east column and two corners stay nearly empty. The
+cell density of the placed tile in bins of 16.5 x 15 um, north at the top,
+is listed below (percent of the bin's area).
+
+=======  =======  =======  =======
+West     Centre   ROB      East
+=======  =======  =======  =======
+44.6     53.7     68.4     17.6
+54.3     63.5     71.2     48.2
+48.8     56.7     71.4     61.4
+54.6     58.5     72.6     63.1
+63.9     56.5     70.6     60.4
+64.1     54.6     70.8     30.6
+62.0     53.1     58.4     16.1
+38.2     55.5     9.1      3.1
+=======  =======  =======  =======
+
+With the tree, repair and hold buffers still to come, the reorder column
+reaches about 80% before routing. The middle column now takes a quarter
+more than its share of the area (22.6 um instead of 19.7 um), taken from
+the west column, and the new placement is judged at global route by the
+density and congestion in that column before detailed routing starts
+(section 4).
+
+5 Not run
+=========
+
+The ECO stage, the final stage, the GDS, the timing views and every
+``signoff`` check after placement were not run on this pass.

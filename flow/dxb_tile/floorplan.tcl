@@ -58,9 +58,14 @@ set unit_area [expr {$fq_area + $agen_area + $rob_area + $ring_area + $wbuf_area
 set free_width   $core_width
 set east_width   [expr {max($free_width * $wbuf_area / $unit_area, 10.0)}]
 set rest_width   [expr {$free_width - $east_width}]
-set rest_area    [expr {$fq_area + $agen_area + $rob_area + $ring_area}]
-set west_width   [expr {$rest_width * ($fq_area + $agen_area) / $rest_area}]
-set middle_width [expr {$rest_width * ($rob_area + $ring_area) / $rest_area}]
+
+# The middle column takes a quarter more than its share of the area. At its
+# share, the reorder buffer was packed to 71% at placement against 55% in
+# the west column, and detailed routing did not converge there.
+set middle_weight 1.25
+set middle_share [expr {$middle_weight * ($rob_area + $ring_area)}]
+set west_width   [expr {$rest_width * ($fq_area + $agen_area) / ($fq_area + $agen_area + $middle_share)}]
+set middle_width [expr {$rest_width - $west_width}]
 
 set west_edge   $core_margin
 set west_end    [expr {$west_edge + $west_width}]

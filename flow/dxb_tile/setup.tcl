@@ -74,7 +74,10 @@ set scan_not_last {*/stage1*}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density     0.70
+# Close to the placed utilization, so that the tree and repair buffers
+# still find room. At 0.70 the reorder column reached 88% in 15 um bins at
+# global route.
+set place_density     0.60
 set setup_margin      0
 set max_slvt_share    0.28
 
