@@ -166,3 +166,58 @@ standard-cell area without taps.
      - --
      - --
      - ``tile_route_2.rst``
+   * - 13
+     - top
+     - placement, second pass, chains not yet stitched
+     - -351
+     - -2,371
+     - -6.7 (ideal clock)
+     - --
+     - --
+     - --
+     - --
+     - ``top_route_1.rst``
+   * - 14
+     - top
+     - scan chains stitched
+     - -8.5
+     - -8.5
+     - -6.7 (ideal clock)
+     - --
+     - --
+     - --
+     - --
+     - ``top_route_1.rst``
+   * - 15
+     - top
+     - clock tree
+     - -82.3
+     - -1,166
+     - +3.3
+     - --
+     - --
+     - 64,383
+     - 11,755
+     - ``top_route_1.rst``
+   * - 16
+     - top
+     - global route, stopped in repair (GRT-0229)
+     - -167 (before repair)
+     - -11,151
+     - --
+     - 0
+     - --
+     - --
+     - --
+     - ``top_route_1.rst``
+   * - 17
+     - tile
+     - global route, middle column 22.6 um wide
+     - +3.0
+     - 0
+     - -2.6
+     - 0
+     - --
+     - 29,254
+     - 4,642
+     - ``tile_route_2.rst``

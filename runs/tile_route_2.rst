@@ -108,6 +108,31 @@ the west column, and the new placement is judged at global route by the
 density and congestion in that column before detailed routing starts
 (section 4).
 
+4 Wider middle column
+=====================
+
+With the middle column at 22.6 um (run 17), the tile reached global route
+with setup met and a small hold miss, and M3 fell from 67.1% to 61.6% of
+its capacity::
+
+    M2   119344    64704   54.22%   0 / 0 / 0
+    M3   243743   150174   61.61%   0 / 0 / 0
+
+=======================  ==============  ==============  ==============
+Figure                   Placement       Clock tree      Global route
+=======================  ==============  ==============  ==============
+setup WNS                +7.3 ps         -2.0 ps         +3.0 ps
+hold WNS                 +10.0 (ideal)   +1.4 ps         -2.6 ps
+utilization              55.5%           60.8%           61.8%
+logic cells              25,591          28,528          29,254
+=======================  ==============  ==============  ==============
+
+The density at global route was still uneven. In the same bins, the middle
+column held 82% to 89% in four rows, while its two southern bins stayed
+under 12%, because the placer's density target of 0.70 let the reorder
+entries crowd towards the responses' pins. The target is now 0.60, near the
+placed utilization, for the next run.
+
 5 Not run
 =========
 
