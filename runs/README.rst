@@ -221,3 +221,14 @@ standard-cell area without taps.
      - 29,254
      - 4,642
      - ``tile_route_2.rst``
+   * - 18
+     - tile
+     - global route, placement density 0.60
+     - -1.4
+     - -1.4
+     - +2.8
+     - 0
+     - --
+     - 29,736
+     - 4,676
+     - ``tile_route_2.rst``

@@ -131,7 +131,28 @@ The density at global route was still uneven. In the same bins, the middle
 column held 82% to 89% in four rows, while its two southern bins stayed
 under 12%, because the placer's density target of 0.70 let the reorder
 entries crowd towards the responses' pins. The target is now 0.60, near the
-placed utilization, for the next run.
+placed utilization.
+
+At 0.60 (run 18) global route ends with setup at -1.4 ps on one endpoint,
+hold met (+2.8 ps) and 62.2% utilization, with M3 at 63.1%. The middle
+column's densest bin falls only from 88.6% to 84.6%, and its two southern
+bins, like the east column's, stay nearly empty (under 6%), although the
+reorder region reaches the core's south edge. The next run must find why
+the placer leaves the south of those regions empty before detailed routing
+can be expected to converge. The bins at global route, north at the top:
+
+=======  =======  =======  =======
+West     Centre   ROB      East
+=======  =======  =======  =======
+63.2     61.2     67.2     19.6
+70.2     70.2     66.5     48.8
+63.4     65.9     70.0     56.4
+60.8     65.5     79.7     60.4
+57.3     59.6     84.6     60.2
+59.4     61.9     77.8     43.8
+72.8     69.1     60.0     21.3
+77.1     74.2     2.6      5.1
+=======  =======  =======  =======
 
 5 Not run
 =========
