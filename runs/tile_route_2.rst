@@ -154,6 +154,14 @@ West     Centre   ROB      East
 77.1     74.2     2.6      5.1
 =======  =======  =======  =======
 
+Detailed routing was started on run 18 at 14 threads and stopped after its
+second pass, when the session ended. Its first pass took 17 minutes and left
+14,745 violations (most of them end-of-line keep-outs on M2 and spacing on
+M3), and its second pass took 26 minutes and left 3,142, against 3,501 after
+the same pass on the first placement. The placement change therefore helps
+only a little, and the reorder column's density has to come down further
+before routing can be expected to end within a session.
+
 5 Not run
 =========
 
