@@ -187,7 +187,10 @@ package dxb_tb_bench_pkg;
     bit          noise_in_reset = 1'b0;
     bit          idle_noise     = 1'b0;
     bit          check_comb     = 1'b1;
-    longint      rst_fall_edge  = 0;
+    // Edge 1 is the first rising edge that samples the first reset, as
+    // rst_fall_edge names for a later reset the first edge that samples it
+    // low. Both resets are then judged RST_ACT_EDGES edges on from there.
+    longint      rst_fall_edge  = 1;
     longint      rst_rise_edge  = -1000;
     bit          ready_seen     [NPORT][3];
 

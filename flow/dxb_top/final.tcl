@@ -7,7 +7,7 @@ source flow/lib/tree_report.tcl
 source $block_dir/clock_report.tcl
 
 step read
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_2_eco.odb
 timing_setup
 read_sdc_after_tree $sdc_func
 

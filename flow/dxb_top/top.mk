@@ -22,7 +22,7 @@ TOP_SESSION := flow/dxb_top/session.tcl flow/dxb_top/setup.tcl flow/lib/common.t
                $(foreach view,slow fast,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
 .PHONY: tile-views synth-top floorplan-top place-top congestion-top image-top \
-        scan-top cts-top grt-top route-top final-top gds-top top
+        scan-top cts-top grt-top route-top eco-top final-top gds-top top
 
 tile-views:     $(foreach view,slow fast typical,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
@@ -35,6 +35,7 @@ scan-top:       $(TOP_OUT)/3_scan.odb
 cts-top:        $(TOP_OUT)/4_cts.odb
 grt-top:        $(TOP_OUT)/5_1_grt.odb
 route-top:      $(TOP_OUT)/5_route.odb
+eco-top:        $(TOP_OUT)/5_2_eco.odb
 final-top:      $(TOP_OUT)/6_final.odb
 gds-top:        $(TOP_OUT)/6_final.gds
 top:            gds-top
@@ -95,8 +96,14 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TRE
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_SESSION) flow/dxb_top/route.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/5_route.log flow/dxb_top/route.tcl
 
+# Flavour swaps on extracted parasitics, extraction in a session of its own
+$(TOP_OUT)/5_2_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) \
+                        flow/lib/eco.tcl flow/lib/eco_util.tcl
+	ECO_STEP=extract $(TOP_ROAD) -log $(TOP_OUT)/5_2_eco_extract.log flow/lib/eco.tcl
+	ECO_STEP=repair $(TOP_ROAD) -log $(TOP_OUT)/5_2_eco.log flow/lib/eco.tcl
+
 # The final stage writes the DEF, netlist and SPEF beside its database
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_route.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/final.tcl
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_2_eco.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/final.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/6_final.log flow/dxb_top/final.tcl
 
 $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef: $(TOP_OUT)/6_final.odb ;

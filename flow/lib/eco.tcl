@@ -2,10 +2,16 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 
-source flow/lib/common.tcl
-source flow/lib/floorplan_util.tcl
-source flow/lib/report.tcl
+# The top's session also loads the tile's views
+if {[file exists $::env(BLOCK_DIR)/session.tcl]} {
+  source $::env(BLOCK_DIR)/session.tcl
+} else {
+  source flow/lib/common.tcl
+  source flow/lib/floorplan_util.tcl
+  source flow/lib/report.tcl
+}
 source flow/lib/tree_report.tcl
+source flow/lib/eco_util.tcl
 
 step read
 read_db $out_dir/5_route.odb
@@ -43,8 +49,10 @@ report_stage 5_2_eco_before
 # routed database passes through unchanged
 set setup_slack [expr {min([worst_slack_ps max slow], [worst_slack_ps max fast])}]
 set hold_slack  [expr {min([worst_slack_ps min slow], [worst_slack_ps min fast])}]
-puts [format "eco: setup %.1f ps, hold %.1f ps before repair" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set slew_count  [llength [slew_violators slow]]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew violations before repair" \
+  $setup_slack $hold_slack $slew_count]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0} {
   step report
   file copy -force $out_dir/5_route.odb $out_dir/5_2_eco.odb
   step done
@@ -52,77 +60,49 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair by threshold flavour
 # ----------------------------------------------------------------------------
 
-# Every cell's master and place before repair, so that the wires of each
-# net whose pins change or move can be removed and routed again
+# The kit draws each cell alike in its three flavours: only the threshold
+# implant differs. A repair that only swaps flavours leaves every pin and
+# wire in place, so the routed database needs no new routing, only a new
+# GDS. Each swap is checked against that below.
 step repair_timing
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set block [ord::get_db_block]
+set before [eco_snapshot $block]
 
 # The resizer tells the global router of every cell that it changes, which
-# fails unless the router holds routes of its own (a crash in addDirtyNet)
+# crashes unless the router holds routes of its own (in addDirtyNet)
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50
 
-# The resizer estimates the nets that it changes from their placement, and
-# keeps the extracted values for the rest. Setup is repaired by threshold
-# flavour and size alone, so that no routed net is split or joined.
+# The resizer estimates the nets that it touches from their placement, so
+# the extracted values are read again after it
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_2_eco_before.spef
-}
-read_sdc_after_tree $sdc_func
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup"
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
+eco_read_parasitics $out_dir/5_2_eco_before.spef $sdc_func
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+  -skip_buffer_removal -skip_last_gasp
+eco_read_parasitics $out_dir/5_2_eco_before.spef $sdc_func
+eco_report "after setup repair"
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+step repair_slew
+eco_repair_slew slow $out_dir/5_2_eco_before.spef $sdc_func
+eco_report "after slew repair"
 
-# Guides for the changed nets come from a whole new global route. The
-# detailed router keeps the nets that still have their wires and routes the
-# rest.
-global_route -congestion_iterations 50
+step repair_hold
+eco_repair_hold $hold_margin $out_dir/5_2_eco_before.spef $sdc_func
+eco_report "after hold repair"
 
 # ----------------------------------------------------------------------------
-# Detailed route of the changed nets
+# Check and database
 # ----------------------------------------------------------------------------
-step detailed_route
-detailed_route \
-  -output_drc $out_dir/reports/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-set violations [detailed_route_num_drvs]
-if {$violations} {
-  write_db $out_dir/5_2_eco_failed.odb
-  stage_fail "$violations routing violations left, see $out_dir/reports/5_2_eco_drc.rpt"
-}
-
-step report
+step check
+set swaps [eco_check_swaps $block $before]
+puts "eco: $swaps cells changed flavour, no cell added, removed or moved"
+report_stage 5_2_eco
 write_db $out_dir/5_2_eco.odb
 step done
