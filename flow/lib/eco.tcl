@@ -71,22 +71,8 @@ step repair_timing
 set block [ord::get_db_block]
 set before [eco_snapshot $block]
 
-# The resizer tells the global router of every cell that it changes, which
-# crashes unless the router holds routes of its own (in addDirtyNet)
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50
-
-# The resizer estimates the nets that it touches from their placement, so
-# the extracted values are read again after it
-estimate_parasitics -placement
-eco_read_parasitics $out_dir/5_2_eco_before.spef $sdc_func
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" \
-  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-  -skip_buffer_removal -skip_last_gasp
-eco_read_parasitics $out_dir/5_2_eco_before.spef $sdc_func
+set routed [eco_routed_nets $block]
+eco_repair_setup $setup_margin $out_dir/5_2_eco_before.spef $sdc_func
 eco_report "after setup repair"
 
 step repair_slew
@@ -102,6 +88,7 @@ eco_report "after hold repair"
 # ----------------------------------------------------------------------------
 step check
 set swaps [eco_check_swaps $block $before]
+eco_check_wires $block $routed
 puts "eco: $swaps cells changed flavour, no cell added, removed or moved"
 report_stage 5_2_eco
 write_db $out_dir/5_2_eco.odb

@@ -162,6 +162,94 @@ proc eco_worst {} {
        [expr {min([worst_slack_ps min slow], [worst_slack_ps min fast])}]
 }
 
+# Setup: for each endpoint under the margin at the slow corner, the data
+# path's cells take the next faster flavour, from the endpoint back, until
+# the endpoint meets the margin. The resizer's own repair is not
+# used: it removes the wires of every net that it touches. A swap stays
+# only if it raises its endpoint's setup slack, lowers neither the worst
+# setup slack nor hold below the worse of before and met.
+proc eco_repair_setup {margin spef sdc} {
+  set tried {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+                        -group_path_count 200 -endpoint_path_count 1] {
+      set end_pin [$path_end pin]
+      set stages {}
+      foreach pin [[$path_end path] pins] {
+        # A port's name holds no divider; the timer's properties of a
+        # port pin are not asked for
+        if {[string first / [get_full_name $pin]] < 0} {
+          continue
+        }
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
+          set cell [get_cells -of_objects $pin]
+          set master [eco_next_flavour [[eco_inst $cell] getMaster] faster]
+          if {$master ne ""} {
+            lappend stages [list $end_pin $cell $master]
+          }
+        }
+      }
+      lappend candidates {*}$stages
+    }
+    if {[llength $candidates] == 0} {
+      return
+    }
+    set kept 0
+    foreach candidate $candidates {
+      lassign $candidate end_pin cell master
+      set key "[get_full_name $cell] [$master getName]"
+      if {[dict exists $tried $key] || [get_property $end_pin slack_max] >= $margin} {
+        continue
+      }
+      dict set tried $key 1
+      lassign [eco_worst] setup_before hold_before
+      set end_before [get_property $end_pin slack_max]
+      set old [[eco_inst $cell] getMaster]
+      eco_swap $cell $master
+      lassign [eco_worst] setup_after hold_after
+      set end_after [get_property $end_pin slack_max]
+      if {$end_after > $end_before && $setup_after >= $setup_before
+          && $hold_after >= min($hold_before, 0)} {
+        incr kept
+        puts [format "eco: setup: %s to %s for %s, %.1f to %.1f ps; worst setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          [get_full_name $cell] [$master getName] [get_full_name $end_pin] $end_before $end_after \
+          $setup_before $setup_after $hold_before $hold_after]
+      } else {
+        eco_swap $cell $old
+      }
+    }
+    eco_read_parasitics $spef $sdc
+    if {$kept == 0} {
+      return
+    }
+  }
+}
+
+# Nets that hold wires, by database id
+proc eco_routed_nets {block} {
+  set routed {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set routed [$net getId] [$net getName]
+    }
+  }
+  return $routed
+}
+
+# Every net that held wires before the repair still holds them
+proc eco_check_wires {block routed} {
+  set lost {}
+  foreach net [$block getNets] {
+    if {[dict exists $routed [$net getId]] && [$net getWire] eq "NULL"} {
+      lappend lost [$net getName]
+    }
+  }
+  if {[llength $lost] > 0} {
+    stage_fail "eco: [llength $lost] nets lost their wires, such as [lrange $lost 0 4]"
+  }
+}
+
 # Hold: for each endpoint under the margin at the fast corner, the data
 # path's cells take a slower flavour, or else the last clock buffer before
 # the capturing register takes a faster one. The candidates are gathered
@@ -176,6 +264,9 @@ proc eco_repair_hold {margin spef sdc} {
                         -group_path_count 200 -endpoint_path_count 1] {
       set end_pin [$path_end pin]
       foreach pin [[$path_end path] pins] {
+        if {[string first / [get_full_name $pin]] < 0} {
+          continue
+        }
         if {[get_property $pin direction] eq "output"} {
           set cell [get_cells -of_objects $pin]
           set master [eco_next_flavour [[eco_inst $cell] getMaster] slower]
