@@ -9,6 +9,22 @@
 
 set eco_flavours {R L SL}
 
+# Each repair stops trying new swaps after ECO_MINUTES minutes (30 by
+# default) and says so, so that a large design cannot hold the stage for
+# hours; what is left shows in the stage's report
+proc eco_deadline {} {
+  set minutes [expr {[info exists ::env(ECO_MINUTES)] ? $::env(ECO_MINUTES) : 30}]
+  expr {[clock seconds] + 60 * $minutes}
+}
+
+proc eco_past {deadline what left} {
+  if {[clock seconds] < $deadline} {
+    return 0
+  }
+  puts "eco: $what: time budget spent, $left candidates not tried"
+  return 1
+}
+
 # Every instance's master and location, by database id, since instance
 # names repeat between modules
 proc eco_snapshot {block} {
@@ -169,6 +185,7 @@ proc eco_worst {} {
 # only if it raises its endpoint's setup slack, lowers neither the worst
 # setup slack nor hold below the worse of before and met.
 proc eco_repair_setup {margin spef sdc} {
+  set deadline [eco_deadline]
   set tried {}
   for {set round 1} {$round <= 5} {incr round} {
     set candidates {}
@@ -196,7 +213,12 @@ proc eco_repair_setup {margin spef sdc} {
       return
     }
     set kept 0
+    set left [llength $candidates]
     foreach candidate $candidates {
+      incr left -1
+      if {[eco_past $deadline setup $left]} {
+        break
+      }
       lassign $candidate end_pin cell master
       set key "[get_full_name $cell] [$master getName]"
       if {[dict exists $tried $key] || [get_property $end_pin slack_max] >= $margin} {
@@ -220,7 +242,7 @@ proc eco_repair_setup {margin spef sdc} {
       }
     }
     eco_read_parasitics $spef $sdc
-    if {$kept == 0} {
+    if {$kept == 0 || [clock seconds] >= $deadline} {
       return
     }
   }
@@ -257,6 +279,7 @@ proc eco_check_wires {block routed} {
 # A swap stays only if it raises its endpoint's hold slack, lowers neither
 # the worst hold slack nor setup below the worse of before and met.
 proc eco_repair_hold {margin spef sdc} {
+  set deadline [eco_deadline]
   set tried {}
   for {set round 1} {$round <= 5} {incr round} {
     set candidates {}
@@ -292,7 +315,12 @@ proc eco_repair_hold {margin spef sdc} {
     }
     set kept 0
     set done_ends {}
+    set left [llength $candidates]
     foreach candidate $candidates {
+      incr left -1
+      if {[eco_past $deadline hold $left]} {
+        break
+      }
       lassign $candidate end_pin cell master
       set end_name [get_full_name $end_pin]
       set key "[get_full_name $cell] [$master getName]"
@@ -318,7 +346,7 @@ proc eco_repair_hold {margin spef sdc} {
       }
     }
     eco_read_parasitics $spef $sdc
-    if {$kept == 0} {
+    if {$kept == 0 || [clock seconds] >= $deadline} {
       return
     }
   }
