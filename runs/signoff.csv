@@ -10,10 +10,10 @@ dxb_tile,core_area_um2,7578.33
 dxb_tile,die_area_um2,7977.13
 dxb_tile,excepted_endpoints,0
 dxb_tile,exceptions,2
-dxb_tile,hold_slack_ns,-0.001043
+dxb_tile,hold_slack_ns,0.002444
 dxb_tile,period_ns,0.943
-dxb_tile,power_mw,8.1739
-dxb_tile,setup_slack_ns,-0.032218
+dxb_tile,power_mw,8.19077
+dxb_tile,setup_slack_ns,0.000416
 dxb_tile,synth_cells,24812
 dxb_tile,timed_endpoints,24682
 dxb_tile,wire_length_um,225453
