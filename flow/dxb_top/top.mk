@@ -22,7 +22,7 @@ TOP_SESSION := flow/dxb_top/session.tcl flow/dxb_top/setup.tcl flow/lib/common.t
                $(foreach view,slow fast,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
 .PHONY: tile-views synth-top floorplan-top place-top congestion-top image-top \
-        scan-top cts-top grt-top route-top eco-top final-top gds-top top
+        scan-top cts-top grt-top route-top eco-top final-top gds-top image-routed-top top
 
 tile-views:     $(foreach view,slow fast typical,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
@@ -38,6 +38,7 @@ route-top:      $(TOP_OUT)/5_route.odb
 eco-top:        $(TOP_OUT)/5_2_eco.odb
 final-top:      $(TOP_OUT)/6_final.odb
 gds-top:        $(TOP_OUT)/6_final.gds
+image-routed-top: $(TOP_OUT)/6_final.png
 top:            gds-top
 
 # ----------------------------------------------------------------------------
@@ -131,3 +132,8 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 $(TOP_OUT)/dxb_top_placed.png: $(TOP_OUT)/3_place.odb flow/dxb_top/image.py
 	$(PYTHON_EXE) flow/dxb_top/image.py $(TOP_OUT)/3_place.def $(TOP_OUT)/reports/2_floorplan.txt \
 	  $(TOP_OUT)/bump_pads.txt $@ $(TOP_LEFS)
+
+# Routed top, drawn by the tile's picture script
+$(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.odb flow/lib/image.tcl
+	BLOCK_DIR=flow/dxb_top OUT_DIR=$(TOP_OUT) STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -log $(TOP_OUT)/6_final_image.log flow/lib/image.tcl
