@@ -6,8 +6,8 @@ Dobrich-XBAR runs
 ======
 
 Each run of the flow that decided something is listed below, with its
-record. ``runs/signoff.csv`` holds the main figures of the tile's whole
-sign-off run of run 19, written by ``signoff run signoff/dxb_tile.toml
+record. ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of
+tile run 22 and top run 23, written by ``signoff run signoff/NAME.toml
 --record``; later runs are compared with it. Slack is at SS for setup and at FF for hold, in ps. Area is the
 standard-cell area without taps.
 
@@ -267,3 +267,25 @@ standard-cell area without taps.
      - 64,730
      - 11,886
      - ``top_route_2.rst``
+   * - 22
+     - tile
+     - ECO by threshold flavour on run 19's route, final, views
+     - +0.4
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 29,736
+     - 4,676
+     - ``tile_eco_1.rst``
+   * - 23
+     - top
+     - detailed route of run 21, ECO by flavour, final, GDS
+     - -8.4
+     - -36.5
+     - -10.5
+     - 0
+     - 0
+     - 64,730
+     - 11,886
+     - ``top_route_3.rst``

@@ -60,8 +60,9 @@ case $source in
   signoff)
     : "${top_netlist:=build/signoff/dxb_top/layout/final.v}"
     : "${tile_netlist:=build/signoff/dxb_tile/layout/final.v}"
-    : "${top_spef:=build/signoff/dxb_top/parasitics/{corner}.spef}"
-    : "${tile_spef:=build/signoff/dxb_tile/parasitics/{corner}.spef}" ;;
+    # Assigned plainly: a brace inside ${var:=...} would end the expansion
+    [ -n "$top_spef" ] || top_spef='build/signoff/dxb_top/parasitics/{corner}.spef'
+    [ -n "$tile_spef" ] || tile_spef='build/signoff/dxb_tile/parasitics/{corner}.spef' ;;
   flow)
     : "${top_netlist:=build/dxb_top/6_final.v}"
     : "${tile_netlist:=build/dxb_tile/6_final.v}"

@@ -112,10 +112,10 @@ reason = "held stable while the request or acknowledge that qualifies them is op
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "dxb_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and stitched after floorplan"
+reason = "scan flip-flops are swapped in and stitched after floorplan; each tile's scan inputs, wired to the top's scan_in ports in the RTL, are rewired to the chains' lockup latches, and with scan_en low the tile does not read them"
 
 # ----------------------------------------------------------------------------
 # Bench figures
@@ -132,3 +132,21 @@ max    = 4
 [[goal]]
 figure = "bench_ring_hop_cycles"
 max    = 1
+
+# ----------------------------------------------------------------------------
+# Lockup latches
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = [
+  "scan_lockup_in_0", "scan_lockup_in_1", "scan_lockup_in_2", "scan_lockup_in_3",
+  "scan_lockup_in_4", "scan_lockup_in_5", "scan_lockup_in_6", "scan_lockup_in_7",
+  "scan_lockup_in_8", "scan_lockup_in_9", "scan_lockup_in_10", "scan_lockup_in_11",
+  "scan_lockup_in_12", "scan_lockup_in_13", "scan_lockup_in_14", "scan_lockup_in_15",
+  "scan_lockup_out_0", "scan_lockup_out_1", "scan_lockup_out_2", "scan_lockup_out_3",
+  "scan_lockup_out_4", "scan_lockup_out_5", "scan_lockup_out_6", "scan_lockup_out_7",
+  "scan_lockup_out_8", "scan_lockup_out_9", "scan_lockup_out_10", "scan_lockup_out_11",
+  "scan_lockup_out_12", "scan_lockup_out_13", "scan_lockup_out_14", "scan_lockup_out_15"
+]
+reason = "scan lockup latches (DLLx1) where each of the 16 chains enters and leaves a tile, so that shift holds across the clock skew between the top and the tile (placed by the flow's scan stitching)"
