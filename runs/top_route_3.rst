@@ -122,3 +122,16 @@ tie cell beside each buffer would end them. The shift-mode hold miss is
 ``presetn`` against its budget at the APB reset synchronizer's first
 stage. Both, and the hold misses in the relays, need new cells and so a
 route of their nets.
+
+5 Own checks on the final netlists
+==================================
+
+- Scan shift (``make scan-shift-top``): the 16 chains of 3,992 flip-flops,
+  each with its 2 lockup latches, shift a pattern through the final top and
+  tile netlists in 4,248 cycles: PASS.
+- SLVT share (``make slvt-share`` on the final netlists, the tile counted
+  8 times): 11.83% of 302,618 cells, limit 28%: PASS.
+- Flat timing (``make flat-timing``, sign-off's netlists and parasitics):
+  FAIL in each of its four sessions, since 5,782 of 304,591 drivers lack
+  parasitics. Its figures (func SS setup -19.1 ps, hold -17.8 ps) are
+  therefore no result, and the cause is not yet found.
