@@ -13,8 +13,10 @@ IR_TILE    ?= $(BUILD)/signoff/dxb_tile
 
 ifeq ($(FLAT_FROM),flow)
 FLAT_TILE_NETLIST := $(BUILD)/dxb_tile/6_final.v
+FLAT_TILE_SPEF_SS := $(BUILD)/dxb_tile/6_final.spef
 else
 FLAT_TILE_NETLIST := $(BUILD)/signoff/dxb_tile/layout/final.v
+FLAT_TILE_SPEF_SS := $(BUILD)/signoff/dxb_tile/parasitics/SS.spef
 endif
 
 .PHONY: flat-timing flat-timing-bad flat-timing-dev ir-sum ir-sum-bad
@@ -61,6 +63,9 @@ flat-timing-bad:
 	  --tile-netlist $(FLAT_OUT)/bad/dxb_tile.v --out $(FLAT_OUT)/bad/cell,does not match the netlist)
 	@$(call flat_expect_fail,scripts/flat_timing.sh --from $(FLAT_FROM) --modes func --corners SS \
 	  --tile-spef $(FLAT_OUT)/bad/none.spef --out $(FLAT_OUT)/bad/spef,SPEF .*none.spef is missing)
+	sed '/^\*D_NET/,$$d' $(FLAT_TILE_SPEF_SS) > $(FLAT_OUT)/bad/no_nets.spef
+	@$(call flat_expect_fail,scripts/flat_timing.sh --from $(FLAT_FROM) --modes func --corners SS \
+	  --tile-spef $(FLAT_OUT)/bad/no_nets.spef --out $(FLAT_OUT)/bad/nets,drivers lack parasitics)
 	@echo "flat-timing-bad: the flat timing failed on each bad input"
 
 ir-sum-bad:

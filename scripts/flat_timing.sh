@@ -240,6 +240,17 @@ for session in "${sessions[@]}"; do
   [ -n "$problem" ] && failures+=("$mode $corner: $problem")
 done
 
+# Drivers on no net (the clock tree's dummy loads) have nothing to annotate
+# and are left out of the count above
+if [ $placed = 0 ]; then
+  echo >> "$summary"
+  for session in "${sessions[@]}"; do
+    set -- $session
+    open=$(value open_outputs "$out/${1}_$2/result.txt" 2>/dev/null)
+    echo "$1 $2: ${open:-unknown} drivers on no net, not counted" >> "$summary"
+  done
+fi
+
 # Setup paths at the slow corner and hold paths at the fast one
 for session in "${sessions[@]}"; do
   set -- $session

@@ -440,6 +440,29 @@ if {!$placed} {
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     give_up "report_parasitic_annotation gave no counts"
   }
+  # A driver whose pin is on no net (the clock tree's dummy loads, clkload*,
+  # leave their outputs open) has no wire to annotate. Such pins are counted
+  # apart; every other unannotated driver counts as missing parasitics.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set listed 0
+  set open_outputs 0
+  foreach line [split $listing \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [get_ports -quiet $name] eq ""} {
+      give_up "unannotated driver '$name' is neither a pin nor a port"
+    }
+    incr listed
+    if {$pin ne "" && [$pin net] eq "NULL"} {
+      incr open_outputs
+    }
+  }
+  if {$listed != $unannotated + $partial} {
+    give_up "report_parasitic_annotation listed $listed drivers, counted [expr {$unannotated + $partial}]"
+  }
   set drivers 0
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     if {![get_property $pin is_hierarchical]} {
@@ -447,10 +470,15 @@ if {!$placed} {
     }
   }
   incr drivers [llength [all_inputs]]
-  record drivers $drivers
-  record unannotated $unannotated
+  record drivers [expr {$drivers - $open_outputs}]
+  record open_outputs $open_outputs
+  # Open outputs are annotated by neither count below; partially annotated
+  # drivers always lie on a net
+  record unannotated [expr {$unannotated - $open_outputs}]
   record partially_annotated $partial
-  report_parasitic_annotation -report_unannotated > $session_dir/annotation.rpt
+  set annotation_file [open $session_dir/annotation.rpt w]
+  puts $annotation_file $listing
+  close $annotation_file
 }
 
 # ----------------------------------------------------------------------------
