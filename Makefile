@@ -38,7 +38,7 @@ route_stage_inputs = $(FLOW_LIB)/report.tcl $(FLOW_LIB)/tree_report.tcl $(FLOW_L
   $(FLOW_LIB)/common.tcl $(FLOW_LIB)/platform.tcl flow/$(1)/setup.tcl \
   $(call setting,$(1),sdc_func)
 
-cts_inputs   = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB)/cts.tcl flow/$(1)/clock.tcl \
+cts_inputs   = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/tree_repair.tcl flow/$(1)/clock.tcl \
   $(call route_stage_inputs,$(1))
 grt_inputs   = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB)/grt.tcl $(call route_stage_inputs,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/scan.tcl \

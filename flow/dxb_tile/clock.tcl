@@ -13,3 +13,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 20 \
   -balance_levels \
   -repair_clock_nets
+
+# A sink farther than this from its leaf buffer is moved to a nearer leaf of
+# the same parent, or gets a leaf of its own (flow/lib/tree_repair.tcl). In
+# run 19 two flops 50 um away had 102 ps clock pin slew at TT.
+set clock_sink_max_distance 25

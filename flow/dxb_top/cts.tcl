@@ -163,5 +163,6 @@ estimate_parasitics -placement
 report_stage 4_cts
 report_clock_tree 4_cts
 report_tile_clock 4_cts
-write_db $out_dir/4_cts.odb
+# Hold in shift mode is repaired next, in a session of its own
+write_db $out_dir/4_cts_func.odb
 step done

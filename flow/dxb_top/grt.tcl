@@ -50,7 +50,16 @@ step repair_timing
 # 65535 after repair). The routed database is kept first, the repair works on
 # the global route's parasitics, and the whole design is then routed again.
 write_db $out_dir/5_1_grt_pre_repair.odb
-repair_design
+
+# The resizer repairs no net that the timer holds constant, and test_mode is
+# set by case analysis in both modes: its net across the strip kept 457 ps
+# slew in run 23, and the nets behind it more. The case is lifted for the
+# electrical repair and set again by the SDC. The margin covers the step
+# from global route to extracted parasitics (wire repeaters of run 23 ended
+# at up to 494 ps against 320 ps).
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+read_sdc_after_tree $sdc_func
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

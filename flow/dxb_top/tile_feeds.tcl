@@ -13,10 +13,22 @@ set block [ord::get_db_block]
 set feed_master  [[ord::get_db] findMaster $feed_buffer]
 set strip_bottom [expr {$tile_y + [microns [[[ord::get_db] findMaster $tile_master] getHeight]]}]
 
+# A net that a tie cell drives gets no feed buffers: its tile inputs are
+# given a tie cell each below (run 23: one TIELO reached 32 feed buffers
+# across the strip, 2.5 ns slew)
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set feeds 0
 set fed_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getSigType] ne "SIGNAL" || [tie_driven $net]} continue
   set pins {}
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
@@ -41,5 +53,12 @@ foreach net [$block getNets] {
   }
 }
 puts "tile feeds: $feeds buffers on $fed_nets nets"
+
+# A tie cell for each load of a tie net, next to it, since the resizer
+# repairs no constant net
+foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 2 $library/$cell/$port
+}
 global_connect
 detailed_placement

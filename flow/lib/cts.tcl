@@ -6,6 +6,7 @@ source flow/lib/common.tcl
 source flow/lib/floorplan_util.tcl
 source flow/lib/report.tcl
 source flow/lib/tree_report.tcl
+source flow/lib/tree_repair.tcl
 
 step read
 read_db $out_dir/3_place.odb
@@ -22,6 +23,14 @@ step clock_tree
 # which has 19.
 set_wire_rc -clock -layer $clock_wire_layer
 source $block_dir/clock.tcl
+
+# Sinks that the tree left far from their leaf buffer
+if {[info exists clock_sink_max_distance]} {
+  puts [format "tree repair: worst sink %.1f um from its leaf buffer" [worst_clock_sink_distance]]
+  repair_far_clock_sinks $clock_sink_max_distance
+  puts [format "tree repair: worst sink %.1f um from its leaf buffer after repair" \
+    [worst_clock_sink_distance]]
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
