@@ -17,9 +17,22 @@ source flow/lib/tree_report.tcl
 step read
 read_db $out_dir/4_cts_func.odb
 timing_setup
-read_sdc_checked $sdc_shift
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Read once the parasitics are in place, so that the port budgets stand
+# behind the registers' clock arrival as in the other stages, and then
+# held to the shift itself (scan_en = 1)
+read_sdc_after_tree $sdc_shift
+set_case_analysis 1 [get_ports $scan_enable]
+
+# The core and slice inputs are left out of this repair. Timed from them,
+# this stage's reference register for the shift mode's input budgets left
+# 1,461 endpoints short of hold at the tile pins and drew 4,005 buffers onto
+# the core input paths, which are setup-critical in the functional mode.
+# Their hold is repaired in the functional mode, as every other stage does.
+# The APB and reset inputs, with 1.8 ns and more of setup budget, and the
+# chains between registers are repaired here.
+set_false_path -hold -from [get_ports {core* slc*}]
 
 step repair_hold
 foreach corner {slow fast} {
