@@ -7,8 +7,8 @@ Dobrich-XBAR runs
 
 Each run of the flow that decided something is listed below, with its
 record. ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of
-tile run 22 and top run 23, written by ``signoff run signoff/NAME.toml
---record``; later runs are compared with it. Slack is at SS for setup and at FF for hold, in ps. Area is the
+tile run 25 and of top run 24 (the sign-off of run 23's layout), written by
+``signoff run signoff/NAME.toml --record``; later runs are compared with it. Slack is at SS for setup and at FF for hold, in ps. Area is the
 standard-cell area without taps.
 
 .. list-table::
@@ -289,3 +289,36 @@ standard-cell area without taps.
      - 64,730
      - 11,886
      - ``top_route_3.rst``
+   * - 24
+     - top
+     - whole sign-off of run 23, flat timing, IR sum
+     - -8.4
+     - -33.8
+     - -10.5
+     - 0
+     - 0
+     - 64,730
+     - 11,886
+     - ``top_signoff_1.rst``
+   * - 25
+     - tile
+     - far-sink clock repair, route, ECO by flavour, final, views, sign-off
+     - +0.1
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 29,729
+     - 4,679
+     - ``tile_route_4.rst``
+   * - 26
+     - top
+     - clock tree, shift-mode hold, global route on run 22's views
+     - -43.1
+     - -1,751
+     - -11.1
+     - 0
+     - --
+     - 65,638
+     - 12,010
+     - ``top_route_4.rst``
