@@ -63,7 +63,8 @@ flat-timing-bad:
 	  --tile-netlist $(FLAT_OUT)/bad/dxb_tile.v --out $(FLAT_OUT)/bad/cell,does not match the netlist)
 	@$(call flat_expect_fail,scripts/flat_timing.sh --from $(FLAT_FROM) --modes func --corners SS \
 	  --tile-spef $(FLAT_OUT)/bad/none.spef --out $(FLAT_OUT)/bad/spef,SPEF .*none.spef is missing)
-	sed '/^\*D_NET/,$$d' $(FLAT_TILE_SPEF_SS) > $(FLAT_OUT)/bad/no_nets.spef
+	awk '/^\*D_NET/ { if (++nets <= 2000) skip = 1 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(FLAT_TILE_SPEF_SS) > $(FLAT_OUT)/bad/no_nets.spef
 	@$(call flat_expect_fail,scripts/flat_timing.sh --from $(FLAT_FROM) --modes func --corners SS \
 	  --tile-spef $(FLAT_OUT)/bad/no_nets.spef --out $(FLAT_OUT)/bad/nets,drivers lack parasitics)
 	@echo "flat-timing-bad: the flat timing failed on each bad input"

@@ -446,11 +446,19 @@ if {!$placed} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set listing [sta::redirect_string_end]
+  # The listing names the unannotated drivers under its first count, then
+  # the partially annotated drivers with their unannotated loads under the
+  # second; only the first part is read here
   set listed 0
   set open_outputs 0
+  set section 0
   foreach line [split $listing \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
+    if {[string match "Found *" $name]} {
+      incr section
+      continue
+    }
+    if {$name eq "" || $section != 1} continue
     set pin [get_pins -quiet $name]
     if {$pin eq "" && [get_ports -quiet $name] eq ""} {
       give_up "unannotated driver '$name' is neither a pin nor a port"
@@ -460,8 +468,8 @@ if {!$placed} {
       incr open_outputs
     }
   }
-  if {$listed != $unannotated + $partial} {
-    give_up "report_parasitic_annotation listed $listed drivers, counted [expr {$unannotated + $partial}]"
+  if {$listed != $unannotated} {
+    give_up "report_parasitic_annotation listed $listed unannotated drivers, counted $unannotated"
   }
   set drivers 0
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
