@@ -4,6 +4,8 @@
 
 source $::env(BLOCK_DIR)/session.tcl
 source flow/lib/tree_report.tcl
+source flow/lib/tree_repair.tcl
+source $block_dir/port_balance.tcl
 source $block_dir/clock_report.tcl
 
 step read
@@ -133,12 +135,26 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 20 \
   -repair_clock_nets
 
+# Sinks that the tree left far from their leaf buffer (run 23: 74.3 ps
+# clock pin slew at TT on a register-file flop against 60 ps)
+puts [format "tree repair: worst sink %.1f um from its leaf buffer" [worst_clock_sink_distance]]
+repair_far_clock_sinks $clock_sink_max_distance
+puts [format "tree repair: worst sink %.1f um from its leaf buffer after repair" \
+  [worst_clock_sink_distance]]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree
 report_tile_clock 4_cts_tree
+
+# Registers on port paths within 5% of the period of their mean arrival
+step port_balance
+balance_port_registers clk $port_balance_tolerance $port_balance_step 8 4 $port_balance_buffer
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 4_cts_balanced
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree

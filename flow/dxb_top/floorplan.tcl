@@ -175,6 +175,14 @@ foreach half {0 1} {
     [expr {$centre - $half_span}] $in_top [expr {$centre + $half_span}] $rsp_low
 }
 
+# The register that gathers the eight tiles' row-done holds sits at the
+# strip's centre, over the channel between tiles 3 and 4. Placed by
+# wirelength at the west end (run 26), its path from tile 7 crossed the die
+# and missed setup by 43 ps at global route.
+set done_x [expr {[tile_x 4] - $channel / 2}]
+strip_region done [list done_hold_any*] \
+  [expr {$done_x - 10}] $in_top [expr {$done_x + 10}] [expr {$in_top + 10}]
+
 # APB slave and register file at the west end, beside their pins
 strip_region regs [list u_apb/* u_regs/* u_apb_reset_sync/*] \
   $core_margin $in_top [expr {[tile_x 1] + $tile_width / 2 - $half_span - 2}] $rsp_low

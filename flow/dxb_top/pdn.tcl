@@ -44,13 +44,26 @@ set m5_offset    [expr {fmod($channel_mid - $m5_pair / 2 - $core_west, 12.0)}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 12.0 -offset $m5_offset
 
 # M6 and M7 carry the strip's own current up to M8. M6 runs along the strip
-# beside about 1,500 signal tracks, so its pairs stay 10.8 um apart, and it
-# stays out of the south strip and the channels, which M5 feeds.
+# beside about 1,500 signal tracks, so its pairs stay 10.8 um apart.
 set m6_first  [expr {ceil(($strip_bottom + $tile_halo_y - $core_south) / $row_height) * $row_height + 1.593}]
 set m6_straps [expr {int(($strip_top - $core_south - $m6_first) / 10.8)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_first \
   -number_of_straps $m6_straps
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 12.0 -offset [expr {$m5_offset + 6.0}]
+
+# The south port strip and the channels between the tiles. Fed only by the
+# channels' M5 pairs, which run 125 um up to the strip's M6, the port
+# buffers under the tiles dropped 64 mV (9.1%), 52 mV of it on those pairs
+# (run 23, sign-off run 24). A second set of M6 pairs, 10.8 um apart from
+# the south strip to the tiles' north edge, crosses the M5 and M7 stubs of
+# the south strip under every tile and, in every channel, the channel's M5
+# pair and an M7 pair over it, which join the M8 straps every 6 um.
+set m6_south_first 1.2
+set m6_south_straps [expr {int(($strip_bottom - $core_south - $m6_south_first) / 10.8) + 1}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_south_first \
+  -number_of_straps $m6_south_straps
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $tile_pitch \
+  -offset [expr {fmod($channel_mid - 0.336 - $core_west, $tile_pitch)}]
 
 # M8 straps alternate VDD and VSS every 3 um across the whole die
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
@@ -78,8 +91,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M7 straps at the same place in every tile, VDD and VSS 2.7 um apart, land
 # on the tile's M6 supply pins. Only the bump offset differs between copies.
+# Below the tile the halo is one row, so that the core grid's M5 and M7
+# stubs reach the south strip's M6 pair and the M8 straps over it.
 define_pdn_grid -macro -cells $tile_master -name tile -voltage_domains CORE \
-  -halo [list $tile_halo_x [expr {$tile_y - $core_south}] $tile_halo_x $tile_halo_y]
+  -halo [list $tile_halo_x $row_height $tile_halo_x $tile_halo_y]
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}

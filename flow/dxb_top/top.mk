@@ -22,7 +22,7 @@ TOP_SESSION := flow/dxb_top/session.tcl flow/dxb_top/setup.tcl flow/lib/common.t
                $(foreach view,slow fast,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
 .PHONY: tile-views synth-top floorplan-top place-top congestion-top image-top \
-        scan-top cts-top grt-top route-top eco-top final-top gds-top image-routed-top top
+        scan-top cts-top grt-top route-top eco-top eco-route-top final-top gds-top image-routed-top top
 
 tile-views:     $(foreach view,slow fast typical,$(TILE_VIEWS)/dxb_tile_$(view).lib) $(TILE_VIEWS)/dxb_tile.lef
 
@@ -36,6 +36,7 @@ cts-top:        $(TOP_OUT)/4_cts.odb
 grt-top:        $(TOP_OUT)/5_1_grt.odb
 route-top:      $(TOP_OUT)/5_route.odb
 eco-top:        $(TOP_OUT)/5_2_eco.odb
+eco-route-top:  $(TOP_OUT)/5_3_eco_route.odb
 final-top:      $(TOP_OUT)/6_final.odb
 gds-top:        $(TOP_OUT)/6_final.gds
 image-routed-top: $(TOP_OUT)/6_final.png
@@ -85,7 +86,8 @@ $(TOP_OUT)/3_scan.odb: $(TOP_OUT)/3_place.odb $(TOP_SESSION) $(TOP_SDC) flow/dxb
                        flow/lib/scan.tcl build/dxb_tile/reports/scan_chains.txt
 	$(TOP_ROAD) -log $(TOP_OUT)/3_scan.log flow/dxb_top/scan.tcl
 
-TOP_TREE := flow/lib/tree_report.tcl flow/dxb_top/clock_report.tcl
+TOP_TREE := flow/lib/tree_report.tcl flow/lib/tree_repair.tcl flow/dxb_top/clock_report.tcl \
+            flow/dxb_top/port_balance.tcl
 
 # The tree and functional repair, then hold in shift mode in a second session
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_scan.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/cts.tcl \
@@ -105,6 +107,14 @@ $(TOP_OUT)/5_2_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_T
                         flow/lib/eco.tcl flow/lib/eco_util.tcl
 	ECO_STEP=extract $(TOP_ROAD) -log $(TOP_OUT)/5_2_eco_extract.log flow/lib/eco.tcl
 	ECO_STEP=repair $(TOP_ROAD) -log $(TOP_OUT)/5_2_eco.log flow/lib/eco.tcl
+
+# Slew and hold buffers on the routed database, with only the touched nets
+# routed again. A trial, not yet in the chain to the final stage: on run
+# 23's database its detailed route met DRT-1231 on an untouched pin and had
+# done 20% of its first pass after 22 minutes on 4 threads when stopped.
+$(TOP_OUT)/5_3_eco_route.odb: $(TOP_OUT)/5_2_eco.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) \
+                              flow/lib/eco_route.tcl flow/lib/eco_util.tcl
+	$(TOP_ROAD) -log $(TOP_OUT)/5_3_eco_route.log flow/lib/eco_route.tcl
 
 # The final stage writes the DEF, netlist and SPEF beside its database
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_2_eco.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/final.tcl

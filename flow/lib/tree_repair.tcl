@@ -40,6 +40,16 @@ proc tree_buffer_terms {inst} {
   return [list [lindex $in 0] [lindex $out 0]]
 }
 
+# Registers and clock gates are sinks that may move between leaves. A
+# hardened block is not: its clock pin has a buffer of its own by design
+# (the top's tile branches), and the block's centre is no place for a leaf.
+# Counted as one in the top's first trial, each tile got a new leaf buffer
+# and its clock pin 150 ps of lateness and 165 ps of slew.
+proc tree_sink {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] && ![$master isBlock]}
+}
+
 # Leaf nets: clock nets driven by a clock buffer that drive no other clock
 # buffer (the tree's dummy loads, whose outputs are open, may hang on them).
 # Returns a dict net -> {driver parent_net}.
@@ -65,7 +75,7 @@ proc tree_leaves {} {
         set leaf 0
         break
       }
-      if {[[[$iterm getInst] getMaster] isSequential]} {
+      if {[tree_sink [$iterm getInst]]} {
         incr sinks
       }
     }
@@ -97,7 +107,7 @@ proc repair_far_clock_sinks {max_um} {
     set far {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {$inst eq $driver || ![[$inst getMaster] isSequential]} continue
+      if {$inst eq $driver || ![tree_sink $inst]} continue
       if {[tree_distance $inst $dx $dy] > $max_um} {
         lappend far $iterm
       }
@@ -172,7 +182,7 @@ proc worst_clock_sink_distance {} {
     lassign [tree_center $driver] dx dy
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {$inst eq $driver || ![[$inst getMaster] isSequential]} continue
+      if {$inst eq $driver || ![tree_sink $inst]} continue
       set worst [expr {max($worst, [tree_distance $inst $dx $dy])}]
     }
   }

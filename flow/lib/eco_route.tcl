@@ -1,0 +1,170 @@
+# ============================================================================
+# eco_route.tcl : buffer repair on the routed database, routed incrementally
+# ============================================================================
+
+# The flavour ECO (eco.tcl) can neither add a hold buffer nor split a net
+# that misses slew. This stage does both on the database after the flavour
+# swaps, and routes only what changed:
+#   1. the extracted parasitics of the routed database are read at both
+#      corners, and the incremental global route is opened;
+#   2. slew and capacitance are repaired (with test_mode's case lifted, as in
+#      global route), then hold in the functional mode;
+#   3. every cell that was there before is locked while the new and resized
+#      cells are legalised, so nothing else moves;
+#   4. the wires of every net on a new, resized or moved cell are destroyed,
+#      the incremental global route is closed, and the detailed router routes
+#      those nets and repairs what they disturb.
+# With nothing to repair, the database passes through unchanged.
+#
+# A trial, outside the chain to the final stage. On run 23's database (with
+# the views of tile run 25) it inserted 240 slew and 444 hold buffers and
+# destroyed the wires of 641 nets; global route took 1.4 s, but the
+# detailed router's track assignment took every net, it reported DRT-1231
+# (no access point) on the scan-enable pin of a register that no change
+# touched, and its first pass had done 20% after 22 minutes on 4 threads
+# when it was stopped.
+
+if {[file exists $::env(BLOCK_DIR)/session.tcl]} {
+  source $::env(BLOCK_DIR)/session.tcl
+} else {
+  source flow/lib/common.tcl
+  source flow/lib/floorplan_util.tcl
+  source flow/lib/report.tcl
+}
+source flow/lib/tree_report.tcl
+source flow/lib/eco_util.tcl
+
+set in_db   [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$out_dir/5_2_eco.odb"}]
+set in_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$out_dir/5_2_eco_before.spef"}]
+set out_db  [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$out_dir/5_3_eco_route.odb"}]
+
+step read
+read_db $in_db
+timing_setup
+read_sdc_after_tree $sdc_func
+set block [ord::get_db_block]
+
+# The flavour swaps keep every wire, so the routed database's extraction
+# still holds for it
+step parasitics
+eco_read_parasitics $in_spef $sdc_func
+eco_report "before buffer repair"
+
+proc eco_route_needed {margin} {
+  set hold [expr {min([worst_slack_ps min slow], [worst_slack_ps min fast])}]
+  set slew [llength [slew_violators slow]]
+  puts [format "eco route: hold %.1f ps, %d slew violations" $hold $slew]
+  expr {$hold < $margin || $slew > 0}
+}
+
+if {![eco_route_needed 0]} {
+  step report
+  file copy -force $in_db $out_db
+  puts "eco route: nothing to repair, database passed through"
+  step done
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair with the incremental global route open
+# ----------------------------------------------------------------------------
+step global_route_start
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+if {[info exists route_adjustments]} {
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -start_incremental
+
+set before [eco_snapshot $block]
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getId] 1
+}
+
+step repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc_after_tree $sdc_func
+eco_report "after slew repair"
+
+step repair_hold
+repair_timing -hold -hold_margin $hold_margin
+eco_report "after hold repair"
+
+# ----------------------------------------------------------------------------
+# Legalise the new and resized cells only
+# ----------------------------------------------------------------------------
+step legalise
+set changed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {![dict exists $old_insts $id]} {
+    dict set changed $id $inst
+    continue
+  }
+  lassign [dict get $before $id] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    dict set changed $id $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells that the legaliser moved all the same
+set moved 0
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {![dict exists $before $id]} continue
+  lassign [dict get $before $id] master location
+  if {[$inst getLocation] ne $location && ![dict exists $changed $id]} {
+    dict set changed $id $inst
+    incr moved
+  }
+}
+puts [format "eco route: %d new or resized cells, %d other cells moved" \
+  [expr {[dict size $changed] - $moved}] $moved]
+
+# ----------------------------------------------------------------------------
+# Route the touched nets
+# ----------------------------------------------------------------------------
+step global_route_end
+set touched [dict create]
+dict for {id inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getId] $net
+  }
+}
+set destroyed 0
+dict for {id net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco route: wires of $destroyed of [dict size $touched] touched nets destroyed"
+global_route -end_incremental -verbose
+
+step detailed_route
+detailed_route \
+  -output_drc $out_dir/reports/5_3_eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  write_db [file rootname $out_db]_failed.odb
+  stage_fail "$violations routing violations left, see $out_dir/reports/5_3_eco_route_drc.rpt"
+}
+
+step report
+write_db $out_db
+step done
