@@ -322,3 +322,14 @@ standard-cell area without taps.
      - 65,638
      - 12,010
      - ``top_route_4.rst``
+   * - 27
+     - top
+     - synthesis to global route on run 25's views, south-strip grid, port register balance
+     - -432.3
+     - -15,900
+     - -11.2
+     - 0
+     - --
+     - 67,833
+     - 12,212
+     - ``top_route_5.rst``

@@ -151,7 +151,8 @@ report_tile_clock 4_cts_tree
 
 # Registers on port paths within 5% of the period of their mean arrival
 step port_balance
-balance_port_registers clk $port_balance_tolerance $port_balance_step 8 4 $port_balance_buffer
+balance_port_registers clk $port_balance_lead $port_balance_tolerance $port_balance_step 8 4 \
+  $port_balance_buffer
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_cts_balanced

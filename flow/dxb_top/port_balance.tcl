@@ -107,13 +107,19 @@ proc port_balance_chain {net iterms count master} {
   }
 }
 
-# Delays the early registers of a clock on port paths. Each round gives
-# every net's early registers a chain of at most max_chain buffers, as many
-# as their distance from the mean holds of the delay that one buffer added
-# in the round before (step_ps at first), rounded; it stops when no net
-# earns a buffer.
-# Returns the spread {early late} from the mean after the last round.
-proc balance_port_registers {clock tolerance step_ps rounds max_chain master_name} {
+# Delays the early registers of a clock on port paths. A register more than
+# lead + tolerance ps before the mean is early; each round gives every net's
+# early registers a chain of at most max_chain buffers, as many as their
+# distance from lead ps before the mean holds of the delay that one buffer
+# added in the round before (step_ps at first), rounded; it stops when no
+# net earns a buffer. The chains aim short of the mean, since a register
+# clocked at the mean or later needs hold delay on its input path (input
+# budgets have no minimum delay beyond the mean), and those paths share
+# their logic with the enables of the clock gates beside the register,
+# whose clock comes about 90 ps before the mean: aimed at the mean, the
+# hold buffers on the slice inputs left those enables 121 ps short of
+# setup. Returns the spread {early late} from the mean after the last round.
+proc balance_port_registers {clock lead tolerance step_ps rounds max_chain master_name} {
   global port_balance_index
   set port_balance_index 0
   set block [ord::get_db_block]
@@ -147,12 +153,12 @@ proc balance_port_registers {clock tolerance step_ps rounds max_chain master_nam
     }
     puts [format "port balance: round %d, %d registers of %s, mean %.1f ps, earliest %.1f ps before, latest %.1f ps after, %.1f ps a buffer" \
       $round [llength $pins] $clock $mean $early $late $step_ps]
-    if {$round == $rounds || $early <= $tolerance} break
+    if {$round == $rounds || $early <= $lead + $tolerance} break
 
     # Early pins by the clock net that drives them
     set groups [dict create]
     dict for {pin arrival} $arrivals {
-      if {$mean - $arrival <= $tolerance} continue
+      if {$mean - $arrival <= $lead + $tolerance} continue
       set iterm [sta::sta_to_db_pin [get_pins $pin]]
       if {$iterm eq "NULL" || $iterm eq ""} {
         stage_fail "port balance: no pin $pin in the database"
@@ -173,7 +179,7 @@ proc balance_port_registers {clock tolerance step_ps rounds max_chain master_nam
         set sum [expr {$sum + $arrival}]
       }
       set group_mean [expr {$sum / [llength $members]}]
-      set count [expr {min($max_chain, int(round(($mean - $group_mean) / $step_ps)))}]
+      set count [expr {min($max_chain, int(round(($mean - $lead - $group_mean) / $step_ps)))}]
       if {$count < 1} continue
       port_balance_chain [$block findNet $net_name] $iterms $count $master
       lappend last [list $group_pins $count $group_mean]

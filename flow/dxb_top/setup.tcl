@@ -119,10 +119,11 @@ set trunk_repeaters   {100 200}
 set apb_clock_mux     u_apb_clock_mux/u_mux
 # Farthest a register may stand from its leaf buffer after the tree
 set clock_sink_max_distance 25
-# Registers on port paths: early ones more than the tolerance (ps) before
-# their mean get chains of this buffer, about 37 ps each at SS (a trial
-# on run 26's tree)
-set port_balance_tolerance 20
+# Registers on port paths: those more than lead + tolerance (ps) before
+# their mean get chains of this buffer, about 37 ps each at SS (a trial on
+# run 26's tree), aimed at lead ps before the mean (sign-off allows 47.2)
+set port_balance_lead      20
+set port_balance_tolerance 15
 set port_balance_step      37
 set port_balance_buffer    BUFx4_ASAP7_75t_R
 set hold_margin       5
@@ -132,10 +133,7 @@ set min_clock_layer   M4
 # Routing
 # ----------------------------------------------------------------------------
 set feed_buffer       BUFx4_ASAP7_75t_R
-# After the first detailed-route pass of run 23, 12,501 of 42,821 markers
-# were end-of-line keep-outs on M2, while M7 carried almost no wire, so
-# global route leaves more of M2 free
-set route_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # ----------------------------------------------------------------------------
 # Final
