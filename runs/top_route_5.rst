@@ -141,9 +141,15 @@ closing it: those control registers were about 100 ps early before the
 balance, which gave their input paths setup room and hold margin; at 20
 ps before the mean, their inputs need hold delay and have less setup
 room, and the hold delay lands on gates that the clock-gate enables share.
-The next run needs either a hold repair that keeps off the enables' paths
-together with faster logic behind the slice valid inputs, or a register
-on those inputs (an RTL change, for which this record is the report).
+On the worst such register path (``slc2_rsp_valid`` to
+``u_xbar_rsp/u_in2/head_select[6]``), six hold buffers (about 190 ps at
+SS) stand on the input's stem ahead of about 240 ps of logic; without
+them the path would pass. The stem serves registers clocked from 37 ps
+before to 27 ps after the mean, and the resizer sizes its delay for the
+latest of them. The next run needs either a hold repair that puts that
+delay on the branches to the late registers, off the enables' and the
+early registers' paths, or a register on those inputs (an RTL change, for
+which this record is the report).
 
 The first global route of this run used an M2 adjustment of 0.45 in
 place of 0.25, to leave more of M2 free for the detailed router (12,501
