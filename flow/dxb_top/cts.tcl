@@ -7,6 +7,7 @@ source flow/lib/tree_report.tcl
 source flow/lib/tree_repair.tcl
 source $block_dir/port_balance.tcl
 source $block_dir/clock_report.tcl
+source $block_dir/func_repair.tcl
 
 step read
 read_db $out_dir/3_scan.odb
@@ -160,15 +161,14 @@ report_clock_tree 4_cts_balanced
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
-read_sdc_after_tree $sdc_func
+read_func_sdc_after_tree
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Setup and hold repair, with scan_en at 0 (func_repair.tcl)
 # ----------------------------------------------------------------------------
 step repair_timing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_func_timing $setup_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

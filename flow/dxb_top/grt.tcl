@@ -6,6 +6,7 @@ source $::env(BLOCK_DIR)/session.tcl
 source flow/lib/tree_report.tcl
 source $block_dir/clock_report.tcl
 source $block_dir/cuts.tcl
+source $block_dir/func_repair.tcl
 
 step read
 read_db $out_dir/4_cts.odb
@@ -59,9 +60,7 @@ write_db $out_dir/5_1_grt_pre_repair.odb
 # at up to 494 ps against 320 ps).
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
-read_sdc_after_tree $sdc_func
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_func_timing $setup_margin $hold_margin
 detailed_placement
 optimize_mirroring
 
@@ -70,7 +69,7 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
 report_cuts $out_dir/reports/5_1_cuts_repair.txt
 estimate_parasitics -global_routing
-read_sdc_after_tree $sdc_func
+read_func_sdc_after_tree
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
