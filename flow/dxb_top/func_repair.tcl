@@ -6,15 +6,12 @@
 # Two faults of run 27 (record "Run record: top on the final tile views, run
 # 27", section 5) are met here.
 #
-# 1. The functional mode holds scan_en at 0 in sign-off, but the stages left
-#    it free after the tree. The paths from scan_in to the APB registers'
-#    scan inputs then missed setup by up to 432 ps. The resizer keeps a hold
-#    buffer only if the design's worst setup slack does not get worse, so
-#    with those paths in the design every hold buffer that cost up to 400 ps
-#    of setup on another path was kept. Setup and hold are now repaired with
-#    scan_en held at 0, as sign-off times this mode. Hold on the scan chains
-#    is repaired in the shift mode's own stage (shift_hold.tcl), which times
-#    every chain with scan_en at 1.
+# 1. The resizer keeps a hold buffer only if the design's worst setup slack
+#    does not get worse. In run 27 the worst was a flow artefact of -432 ps
+#    (scan_in to APB registers, now gone: see scan.tcl), so every hold
+#    buffer that cost less than that on another path was kept. Repair now
+#    runs with scan_en held at 0, as sign-off times the functional mode.
+#    The scan inputs' setup and hold checks stay timed, as in sign-off.
 #
 # 2. The resizer puts a hold buffer on the first net of the worst hold path
 #    whose loads miss hold, and delays every such load. On the slice inputs
@@ -24,11 +21,14 @@
 #    before the mean and have no setup room for it: six hold buffers of
 #    about 190 ps at SS stood on that stem in run 27, and the enables missed
 #    setup by up to 181 ps. The nets that lead into a clock gate's enable are
-#    marked do-not-touch for a first hold repair, so that its buffers land
-#    on the branches to the registers alone. A second repair, with the marks
-#    lifted, takes the endpoints that the first one could not reach, and the
-#    resizer's setup guard then holds, since the design's worst setup slack
-#    is a real path's.
+#    marked do-not-touch for the first hold repairs, so that their buffers
+#    land on the branches to the registers alone. A last repair lifts the
+#    marks but on the nets that an input port reaches, for the endpoints
+#    that only a marked net leads to, such as a scan input whose previous
+#    register also feeds an enable. (In a first trial of run 28 that last
+#    repair lifted every mark and put two hold buffers back on the stem of
+#    slc7_rsp_valid, for a head_pending register 78 ps behind the reference
+#    register at FF; the enables then missed setup by 33 ps after the tree.)
 
 # The functional constraints after the tree, with scan_en at 0 as in sign-off
 proc read_func_sdc_after_tree {} {
@@ -38,8 +38,9 @@ proc read_func_sdc_after_tree {} {
 }
 
 # The nets on the combinational paths into the clock gates' enable pins, up
-# to the registers, blocks and ports that start them
-proc gate_enable_nets {} {
+# to the registers, blocks and ports that start them; with from_ports, only
+# those that an input port reaches
+proc gate_enable_nets {{from_ports 0}} {
   set block [ord::get_db_block]
   set todo {}
   set gates 0
@@ -78,8 +79,55 @@ proc gate_enable_nets {} {
   if {$gates == 0 || [llength $nets] == 0} {
     stage_fail "no clock gate enable found ($gates gates, [llength $nets] nets)"
   }
-  puts "gate enables: $gates clock gates, [llength $nets] nets on their enable paths"
-  return $nets
+  if {!$from_ports} {
+    puts "gate enables: $gates clock gates, [llength $nets] nets on their enable paths"
+    return $nets
+  }
+  set reached [port_fanout_nets]
+  set kept {}
+  foreach net $nets {
+    if {[dict exists $reached [$net getName]]} {
+      lappend kept $net
+    }
+  }
+  if {[llength $kept] == 0} {
+    stage_fail "no enable path net is reached from an input port"
+  }
+  puts "gate enables: [llength $kept] of [llength $nets] enable path nets reached from input ports"
+  return $kept
+}
+
+# Names of the nets on the combinational paths from the input ports, up to
+# the registers and blocks that end them
+proc port_fanout_nets {} {
+  set block [ord::get_db_block]
+  set todo {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+      lappend todo [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    set name [$net getName]
+    if {[dict exists $seen $name]} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    dict set seen $name 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isSequential] || [$master isBlock]} continue
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return $seen
 }
 
 proc hold_buffer_count {} {
@@ -92,8 +140,8 @@ proc hold_buffer_count {} {
   return $count
 }
 
-# Setup repair, then hold repair first off the clock gates' enable paths and
-# then with those paths free
+# Setup repair, then hold repair: two rounds off the clock gates' enable
+# paths, and a last one off those of their nets that an input port reaches
 proc repair_func_timing {setup_margin hold_margin} {
   read_func_sdc_after_tree
   repair_timing -setup -setup_margin $setup_margin
@@ -101,20 +149,20 @@ proc repair_func_timing {setup_margin hold_margin} {
     puts [format "func before hold repair: setup %.1f ps, hold %.1f ps at %s" \
       [worst_slack_ps max $corner] [worst_slack_ps min $corner] $corner]
   }
-  set nets [gate_enable_nets]
-  foreach net $nets {
-    $net setDoNotTouch 1
+  set all_nets  [gate_enable_nets]
+  set port_nets [gate_enable_nets 1]
+  foreach {round nets} [list 1 $all_nets 2 $all_nets 3 $port_nets] {
+    foreach net $nets {
+      $net setDoNotTouch 1
+    }
+    set before [hold_buffer_count]
+    repair_timing -hold -hold_margin $hold_margin
+    foreach net $nets {
+      $net setDoNotTouch 0
+    }
+    puts [format "func hold repair round %d: %d buffers, hold %.1f ps at FF" $round \
+      [expr {[hold_buffer_count] - $before}] [worst_slack_ps min fast]]
   }
-  set before [hold_buffer_count]
-  repair_timing -hold -hold_margin $hold_margin
-  set first [hold_buffer_count]
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
-  repair_timing -hold -hold_margin $hold_margin
-  set second [hold_buffer_count]
-  puts [format "func hold repair: %d buffers off the enable paths, %d after" \
-    [expr {$first - $before}] [expr {$second - $first}]]
   foreach corner {slow fast} {
     puts [format "func after hold repair: setup %.1f ps, hold %.1f ps at %s" \
       [worst_slack_ps max $corner] [worst_slack_ps min $corner] $corner]

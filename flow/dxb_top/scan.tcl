@@ -121,6 +121,19 @@ proc may_end_chain {inst} {
   return 1
 }
 
+# A chain starts on a register of the core clock. Its scan input is timed
+# against that clock, and in run 27 chains 4 and 6 started on APB registers:
+# the crossing from scan_in to the APB clock counts the input budget from
+# the core registers' clock arrival, and missed setup by 432 ps at global
+# route (record "Run record: top on the final tile views, run 27", section 5)
+set core_registers [dict create]
+foreach cell [all_registers -clock [get_clocks $clock_port] -cells] {
+  dict set core_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+proc may_start_chain {inst} {
+  dict exists $::core_registers [$inst getName]
+}
+
 # A lockup latch beside a tile pin, on the root clock, opening while the
 # clock is low so that the launching edge's data waits half a cycle
 proc lockup_latch {name pin data} {
@@ -174,6 +187,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     } else {
       lappend after [lindex $entry 2]
     }
+  }
+  # The nearest register on the core clock starts the chain
+  set first 0
+  while {$first < [llength $before] && ![may_start_chain [lindex $before $first]]} {
+    incr first
+  }
+  if {$first == [llength $before]} {
+    stage_fail "chain $chain has no flop on the core clock that may start it"
+  }
+  if {$first} {
+    puts "chain $chain starts on [inst_path [lindex $before $first]], ahead of $first APB registers"
+    set before [concat [list [lindex $before $first]] [lreplace $before $first $first]]
   }
   # The nearest flop that is no synchronizer's first stage ends the chain
   if {[llength $after]} {
