@@ -333,3 +333,14 @@ standard-cell area without taps.
      - 67,833
      - 12,212
      - ``top_route_5.rst``
+   * - 28
+     - top
+     - scan chains, clock tree and global route on run 27's placement; hold repair off the clock-gate enables
+     - -114.2
+     - -3,720
+     - -35.3
+     - 0
+     - --
+     - 65,639
+     - 12,053
+     - ``top_route_6.rst``

@@ -1,0 +1,150 @@
+==========================================================
+Run record: top repair off the clock-gate enables, run 28
+==========================================================
+
+1 Run
+=====
+
+Run 28 takes run 27's placement (same synthesis, floorplan, power grid
+and tile views) and builds the scan chains, the clock tree and the global
+route again with the fixes for the faults that run 27's record names
+("Run record: top on the final tile views, run 27", section 5). It ran on
+4 threads in a folder of its own, beside run 27's detailed route, with
+the stage scripts of commit 76d20ed started one by one as in
+``flow/dxb_top/top.mk``.
+
+2 Causes found in run 27
+========================
+
+Both come from the resizer's hold repair, read in its source:
+
+- It keeps a hold buffer unless the design's worst setup slack gets worse
+  and is below the setup margin. In run 27 the worst setup slack was
+  -432 ps on two paths from ``scan_in[4]`` and ``scan_in[6]`` to APB
+  registers, so every hold buffer that cost less than that on another
+  path was kept. Those two chains started on APB registers, and the path
+  from the scan input, which the functional mode times against the core
+  clock, into the APB clock domain counts the input budget from the core
+  registers' clock arrival. Sign-off times the same scan inputs in the
+  functional mode (its run 24 timing lists setup slacks at APB registers'
+  scan inputs), so the path would have been timed there too.
+- It puts its buffer on the first net of the worst hold path whose loads
+  miss hold. On the slice inputs that net is the input's stem, which also
+  leads to the enables of the response input buffer's clock gates.
+
+3 Fixes
+=======
+
+- Scan chains (``flow/dxb_top/scan.tcl``): a chain starts on the nearest
+  register of the core clock. Chain 4 now starts on
+  ``u_regs/base_lo[26]`` ahead of 3 APB registers, and chain 6 on
+  ``u_regs/cmd_wdata[22]`` ahead of 1.
+- Repair after the tree and at global route
+  (``flow/dxb_top/func_repair.tcl``): setup and hold are repaired with
+  ``scan_en`` held at 0, as sign-off times the functional mode. Hold is
+  repaired in three rounds. In the first two, the 1,991 nets on the paths
+  into the 344 clock gates' enables are marked do-not-touch. The third
+  round keeps the marks only on the 119 of those nets that an input port
+  reaches.
+
+A first trial of the three rounds lifted every mark in the last round. It
+put two hold buffers back on the stem of ``slc7_rsp_valid``, for a
+``head_pending`` register, and the enables missed setup by 33 ps after
+the tree. That trial also ran with the old scan chains, so its worst setup
+slack was still -381.9 ps.
+
+4 Clock tree
+============
+
+The tree, the far-sink repair and the port balance are as in run 27. The
+port registers stand between 36.7 ps early and 26.9 ps late at SS after
+the balance (placement parasitics).
+
+Measured on the tree stage's database with placement parasitics (a script
+outside the flow), the 3,150 port registers stand between 31.0 ps early
+and 26.0 ps late of their mean at SS, and between 18.9 ps early and
+22.2 ps late at FF.
+
+Hold repair after the tree:
+
+=======================  =========  ============================================
+Round                    Buffers    Hold WNS at FF after the round
+=======================  =========  ============================================
+1 (all enable nets)      6,166      -103.7 ps
+2 (all enable nets)      0          -103.7 ps
+3 (nets from ports)      445        -31.6 ps
+=======================  =========  ============================================
+
+The shift-mode stage added 617 hold buffers (shift hold +19.9 ps at SS,
++5.0 ps at FF).
+
+=======================  =================================  ==========================
+Figure (after the tree)  Run 27                             Run 28
+=======================  =================================  ==========================
+setup WNS (SS)           -381.7 ps (scan inputs);           -2.0 ps (tile pins)
+                         enables -90.3 ps
+setup TNS (SS)           -4,072 ps                          -6.3 ps
+hold WNS (FF)            +4.9 ps                            -31.7 ps (slice inputs)
+logic cells              61,633                             61,777
+=======================  =================================  ==========================
+
+The remaining hold misses are all from ``slcN_rsp_valid`` to the input
+buffers' ``head_pending`` and ``head_select`` registers. The worst
+(``slc3_rsp_valid`` to ``u_xbar_rsp/u_in3/head_pending[1]``, -31.7 ps)
+runs through the input buffer, an AND3, one hold buffer and an OA21. It
+needs about 85 ps at FF: at FF the capture register's clock comes 69 ps
+after the reference register's that the input budget counts from. The
+same gates carry the register's setup path, which has almost no slack at
+SS (``head_select[1]`` -1.5 ps), so the resizer adds no more delay there.
+
+5 Global route
+==============
+
+Global route ended with no overflow (``reports/5_1_grt_summary.txt``).
+``repair_design`` inserted 1,408 buffers on 668 nets for 781 slew and 6
+capacitance violations. Before hold repair the worst setup slack was
+-36.0 ps. Hold repair inserted 899 buffers in the first round, none in the
+second and 3 in the third.
+
+==========================  ============  ============
+Figure                      Run 27        Run 28
+==========================  ============  ============
+setup WNS (SS)              -432.3 ps     -114.2 ps
+setup TNS (SS)              -15,900 ps    -3,720 ps
+hold WNS (FF)               -11.2 ps      -35.3 ps
+overflow                    0             0
+logic cells                 67,833        65,639
+cell area                   12,212 um2    12,053 um2
+repair step (4 / 8 threads) 68 min (8)    42 min (4)
+==========================  ============  ============
+
+- No path from ``scan_in`` misses, and no clock-gate enable is among the
+  worst setup paths.
+- The worst setup paths (-114.2 ps) run between neighbouring forward
+  relays, for example from ``u_xbar_fwd/u_half1/g_relay[0]`` to
+  ``g_relay[1]``. The launching relay hangs off tap 4 and the capturing
+  one off tap 3.
+- The trunk is unbalanced after the second global route (the one after
+  repair). The buffer ``clock_trunk_4_7`` and its net take 189.2 ps at SS,
+  against 93.8 ps on placement parasitics. ``clock_trunk_0_3``, the same
+  buffer for the west half, with the same load (55 fF), takes 130.9 ps.
+  Taps 4 to 7 come at 636 to 645 ps, and taps 0 to 3 at 590 to 614 ps.
+  In run 27 all eight taps stood between 592 and 598 ps. The tiles' clock
+  pins hang off the same trunk nets: at SS they now stand between 65.6 ps
+  before and 12.5 ps after the top's mean (run 27: 32.7 ps before to
+  7.4 ps before).
+- Hold misses by up to 35.3 ps at FF, on the slice inputs of section 4.
+
+6 Next
+======
+
+- Keep the trunk balanced after routing. The trunk nets need a route that
+  does not depend on the router's choices: a non-default rule and higher
+  layers for them, or a step after global route that balances the taps
+  against the routed parasitics. The trunk nets have to be read after
+  global route before either is chosen.
+- Slice inputs: the head registers need about 85 ps of minimum delay at
+  FF on paths with no setup room at SS. The input budget counts from one
+  reference register's clock, whose arrival at FF stands 69 ps before
+  theirs.
+- Route, ECO, final stage and sign-off of run 28, or of its successor.
