@@ -106,17 +106,17 @@ capacitance violations. Before hold repair the worst setup slack was
 -36.0 ps. Hold repair inserted 899 buffers in the first round, none in the
 second and 3 in the third.
 
-==========================  ============  ============
-Figure                      Run 27        Run 28
-==========================  ============  ============
-setup WNS (SS)              -432.3 ps     -114.2 ps
-setup TNS (SS)              -15,900 ps    -3,720 ps
-hold WNS (FF)               -11.2 ps      -35.3 ps
-overflow                    0             0
-logic cells                 67,833        65,639
-cell area                   12,212 um2    12,053 um2
-repair step (4 / 8 threads) 68 min (8)    42 min (4)
-==========================  ============  ============
+==========================  ==============  ==============
+Figure                      Run 27          Run 28
+==========================  ==============  ==============
+setup WNS (SS)              -432.3 ps       -114.2 ps
+setup TNS (SS)              -15,900 ps      -3,720 ps
+hold WNS (FF)               -11.2 ps        -35.3 ps
+overflow                    0               0
+logic cells                 67,833          65,639
+cell area                   12,212 um2      12,053 um2
+repair step                 68 min (8 th)   42 min (4 th)
+==========================  ==============  ==============
 
 - No path from ``scan_in`` misses, and no clock-gate enable is among the
   worst setup paths.
