@@ -133,16 +133,28 @@ repair step                 68 min (8 th)   42 min (4 th)
   pins hang off the same trunk nets: at SS they now stand between 65.6 ps
   before and 12.5 ps after the top's mean (run 27: 32.7 ps before to
   7.4 ps before).
+- A global route run again on the stage's database, with the stage's
+  settings, by a script outside the flow, gave the two nets that
+  ``clock_trunk_0_3`` and ``clock_trunk_4_7`` drive 236.6 um and 228.0 um
+  of wire, each about two thirds on M4 and the rest on M5 and M6, and the
+  buffers' own arcs 69.1 ps and 73.4 ps at SS. Length and layers then do
+  not explain 58 ps between the halves; the wire from the driver to the
+  one sink on the timed path, ``clock_trunk_4_5``, was not reported
+  apart. Each of these nets has six sinks spread over 216 um (two trunk
+  buffers and the four tiles' clock buffers), so the delay to one sink
+  depends on the shape of the route.
 - Hold misses by up to 35.3 ps at FF, on the slice inputs of section 4.
 
 6 Next
 ======
 
 - Keep the trunk balanced after routing. The trunk nets need a route that
-  does not depend on the router's choices: a non-default rule and higher
-  layers for them, or a step after global route that balances the taps
-  against the routed parasitics. The trunk nets have to be read after
-  global route before either is chosen.
+  does not depend on the router's choices: fewer sinks on each trunk net
+  (the tiles' clock buffers on nets of their own), a non-default rule and
+  higher layers for them, or a step after global route that balances the
+  taps against the routed parasitics. The delay of each trunk wire to
+  each of its sinks has to be read after global route before one is
+  chosen.
 - Slice inputs: the head registers need about 85 ps of minimum delay at
   FF on paths with no setup room at SS. The input budget counts from one
   reference register's clock, whose arrival at FF stands 69 ps before
