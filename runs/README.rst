@@ -324,12 +324,12 @@ standard-cell area without taps.
      - ``top_route_4.rst``
    * - 27
      - top
-     - synthesis to global route on run 25's views, south-strip grid, port register balance
-     - -432.3
-     - -15,900
-     - -11.2
+     - synthesis to GDS on run 25's views, south-strip grid, port register balance (global route: -432.3, -15,900, -11.2)
+     - -354.3
+     - -1,413
+     - -7.0
      - 0
-     - --
+     - 0
      - 67,833
      - 12,212
      - ``top_route_5.rst``

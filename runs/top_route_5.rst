@@ -173,3 +173,32 @@ register that no change touched, and its first pass had done 20% with
 1,132 violations after 22 minutes on 4 threads, at 23 GB, when it was
 stopped to leave the memory to this run's route. The stage is a separate
 target (``eco-route-top``), not in the chain to the final stage.
+
+7 Detailed route, ECO and final stage
+=====================================
+
+Run 27's global route database was routed, repaired and finished in the
+next session, on 11 threads, with the stage scripts of commit 76d20ed
+(``route.tcl``, ``flow/lib/eco.tcl``, ``final.tcl`` and ``stream.py``
+are unchanged since this record's first commit).
+
+- Detailed route: 0 violations after 3 h 5 min (42,160 after the first
+  pass, 6,922 after the second, then 299, 4 and 0), peak memory 25.3 GB.
+- ECO by threshold flavour (30 minutes a step at most): 392 cells changed
+  flavour, no cell was added, removed or moved. The hold step ran out of
+  time with 104 candidates left.
+- Final stage and GDS: written (``6_final.gds``, 255 MB with the tiles).
+
+===================  ======================  ======================
+Figure               Before the ECO          Final stage
+===================  ======================  ======================
+setup WNS (SS)       -373.4 ps               -354.3 ps
+setup TNS (SS)       -9,571.6 ps             -1,413.1 ps
+hold WNS (FF)        -23.2 ps                -7.0 ps
+slew violations      103                     23
+===================  ======================  ======================
+
+The two worst setup paths are the ``scan_in`` crossings of section 5
+(-354.3 ps); next come the clock-gate enables of the response input
+buffers, worst -61.7 ps (``u_xbar_rsp/u_in2/g_entry[2].u_ctrl_gate``).
+Run 28 (``runs/top_route_6.rst``) removes both causes.
