@@ -202,3 +202,41 @@ The two worst setup paths are the ``scan_in`` crossings of section 5
 (-354.3 ps); next come the clock-gate enables of the response input
 buffers, worst -61.7 ps (``u_xbar_rsp/u_in2/g_entry[2].u_ctrl_gate``).
 Run 28 (``runs/top_route_6.rst``) removes both causes.
+
+8 Partial sign-off of the routed layout
+=======================================
+
+``signoff run signoff/dxb_top.toml`` ran on run 27's final database and
+GDS in two parts, each with its own folder: ``--only
+timing,placement,macros,grid,power,ir -j 9`` and ``--only drc,lvs -j 6``
+(signoff 1.6d). The session's stop ended it before the timing audit
+(``clocks``, ``sdc``, ``constrained``, ``exceptions``), the VSS solve of
+``ir`` and the checks left out (function, logic, ``routing``,
+``antenna``) had run.
+
+===========  =======  ========================================================
+Check        Result   Figure
+===========  =======  ========================================================
+placement    PASS
+grid         PASS     the new south-strip and channel grid is in one piece
+macros       PASS     every item; run 24's pending row is removed
+power        PASS     each tile counted with 8.207 mW of its own run
+lvs          PASS     metal and vias traced to the cells' pins (no deck)
+drc          PASS     236 of the die's 1,180 windows, drawn by the tool
+parasitics   PASS
+corners      PASS
+slack        OPEN     func SS setup -354.3 ps (``scan_in[6]`` crossing, 59
+                      endpoints); func FF hold -7.0 ps (5 endpoints);
+                      shift hold -112.1 ps at SS (``scan_in[4]`` to an APB
+                      scan input)
+electrical   OPEN     23 pins over 320 ps at SS, worst 575 ps
+                      (``wire17102/A``), wire repeaters and tile feed
+                      buffers of the global route's repair
+ir           not out  VDD solve: worst 2.00% (14.0 mV) against 1.9%
+===========  =======  ========================================================
+
+The VDD solve (``ir/VDD.log`` of the first part) puts the worst drop at
+the strip's north edge at the die's centre, at ``clkbuf_port_16`` (290.2,
+192.0 um); the cells over 1.9% lie within about 40 x 20 um there. The output
+port buffers on the south edge, 9.135% in run 24, are no longer the
+worst. The grid's rows along the north edge are the next place to reach.
