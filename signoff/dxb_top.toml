@@ -54,7 +54,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.470]
+input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.470]
 
 [[timing.port]]

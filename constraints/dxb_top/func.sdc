@@ -96,9 +96,15 @@ set_output_delay {*}$apb_clock -min 0    $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# The chains shift only in shift mode. Here the scan ports take the slice
-# ports' budget, so that every port has one and keeps its hold check.
-set_input_delay  {*}$core_clock -max 470 [get_ports {scan_in[*]}]
+# The chains shift only in shift mode. Here scan_en is held at 0, so no
+# register captures its scan input, but the timer still checks setup and
+# hold at every scan input. Each port keeps a budget and its hold check.
+# The scan inputs' setup budget is 100 ps: the shift-mode hold buffers
+# between a scan input and the first register of its chain (up to about
+# 670 ps at SS in run 28) missed setup by 86 ps against the slice ports'
+# 470 ps, on a path that this mode never uses. The scan outputs keep the
+# slice ports' budget.
+set_input_delay  {*}$core_clock -max 100 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]

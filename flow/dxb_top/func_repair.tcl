@@ -163,8 +163,86 @@ proc repair_func_timing {setup_margin hold_margin} {
     puts [format "func hold repair round %d: %d buffers, hold %.1f ps at FF" $round \
       [expr {[hold_buffer_count] - $before}] [worst_slack_ps min fast]]
   }
+  repair_port_hold $port_nets $hold_margin $setup_margin
   foreach corner {slow fast} {
     puts [format "func after hold repair: setup %.1f ps, hold %.1f ps at %s" \
       [worst_slack_ps max $corner] [worst_slack_ps min $corner] $corner]
   }
+}
+
+# Hold from an input port whose path leaves a marked net (one that leads to
+# a clock gate's enable) into a gate that leads to no enable. The resizer
+# cannot delay the marked net without delaying the enable, and puts its
+# buffers further on, where the register's own setup paths join (run 28:
+# slcN_rsp_valid to the response input buffers' head_pending and
+# head_select registers, -35.3 ps at FF after global route, with those
+# registers' setup at -1.5 ps at SS after the tree). Here a chain of delay
+# buffers goes in front of the gate's input pin alone, as long as the setup
+# slack through that pin at SS covers the chain.
+set port_hold_buffer BUFx2_ASAP7_75t_R
+# Delay of one such buffer at FF and at SS on a short net, in ps
+set port_hold_step_fast 10.0
+set port_hold_step_slow 22.0
+
+proc repair_port_hold {marked_nets hold_margin setup_margin} {
+  global port_hold_buffer port_hold_step_fast port_hold_step_slow port_hold_index
+  if {![info exists port_hold_index]} {
+    set port_hold_index 0
+  }
+  set marked [dict create]
+  foreach net $marked_nets {
+    dict set marked [$net getId] 1
+  }
+  # The paths are read in full first: a later search or netlist change
+  # frees them
+  set fronts [dict create]
+  foreach path [find_timing_paths -from [port_balance_inputs] -path_delay min \
+                  -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    # The last input pin on the path whose net is marked
+    set front ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$pin eq "" || $pin eq "NULL"} continue
+      if {[get_cells -quiet -of_objects $pin] eq ""} continue
+      if {[get_property $pin direction] ne "input"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net ne "NULL" && [dict exists $marked [$db_net getId]]} {
+        set front $pin
+      }
+    }
+    if {$front eq ""} continue
+    set key [get_full_name $front]
+    if {![dict exists $fronts $key] || $slack < [lindex [dict get $fronts $key] 1]} {
+      dict set fronts $key [list $front $slack]
+    }
+  }
+  set chains 0
+  set buffers 0
+  set short 0
+  dict for {key entry} $fronts {
+    lassign $entry front slack
+    set count [expr {int(ceil(($hold_margin - $slack) / $port_hold_step_fast))}]
+    set room [expr {[get_property $front slack_max] - $setup_margin}]
+    set allowed [expr {int(floor($room / $port_hold_step_slow))}]
+    if {$allowed < $count} {
+      incr short
+      set count $allowed
+    }
+    if {$count < 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $front]]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      incr port_hold_index
+      insert_buffer -buffer_cell $port_hold_buffer -net [get_nets -of_objects $front] \
+        -load_pins [list $front] -location [list [microns $x] [microns $y]] \
+        -buffer_name port_hold_$port_hold_index -net_name port_hold_${port_hold_index}_net
+      incr buffers
+    }
+    incr chains
+  }
+  puts [format "port hold repair: %d chains, %d buffers, %d short of setup room; hold %.1f ps at FF" \
+    $chains $buffers $short [worst_slack_ps min fast]]
 }

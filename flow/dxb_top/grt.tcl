@@ -6,6 +6,7 @@ source $::env(BLOCK_DIR)/session.tcl
 source flow/lib/tree_report.tcl
 source $block_dir/clock_report.tcl
 source $block_dir/cuts.tcl
+source $block_dir/port_balance.tcl
 source $block_dir/func_repair.tcl
 
 step read
@@ -57,9 +58,10 @@ write_db $out_dir/5_1_grt_pre_repair.odb
 # slew in run 23, and the nets behind it more. The case is lifted for the
 # electrical repair and set again by the SDC. The margin covers the step
 # from global route to extracted parasitics (wire repeaters of run 23 ended
-# at up to 494 ps against 320 ps).
+# at up to 494 ps against 320 ps; with a margin of 20%, 23 pins of run 27
+# ended at up to 575 ps, 22 of them wire repeaters and tile feed buffers).
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_func_timing $setup_margin $hold_margin
 detailed_placement
 optimize_mirroring
@@ -69,6 +71,14 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
 report_cuts $out_dir/reports/5_1_cuts_repair.txt
 estimate_parasitics -global_routing
+read_func_sdc_after_tree
+
+# The trunk's early branches get delay on this route's parasitics
+# (trunk_balance.tcl), and the touched nets are routed again incrementally
+step trunk_balance
+source $block_dir/trunk_balance.tcl
+balance_trunk $out_dir/reports/5_1_grt_trunk_balance.txt $trunk_balance_buffer \
+  $trunk_balance_step $trunk_balance_rounds
 read_func_sdc_after_tree
 check_placement -verbose
 

@@ -44,12 +44,21 @@ set m5_offset    [expr {fmod($channel_mid - $m5_pair / 2 - $core_west, 12.0)}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 12.0 -offset $m5_offset
 
 # M6 and M7 carry the strip's own current up to M8. M6 runs along the strip
-# beside about 1,500 signal tracks, so its pairs stay 10.8 um apart.
+# beside about 1,500 signal tracks, so its pairs stay 10.8 um apart; the
+# last pair lies within 10.8 um of the strip's north edge. With the last
+# pair 14 um short of the edge and M7 pairs every 12 um, the slice regions
+# along the north edge were fed through 14 um of M5 alone, and sign-off's
+# VDD drop there was 2.00% against 1.9% (run 27). On run 27's layout, with
+# the grid built again and the same sources, an own static analysis at a
+# uniform activity put the worst drop at 4.75% as built, 2.75% with this
+# pair, 2.48% with M5 and M7 pairs every 6 um, 2.34% with this pair and M7
+# every 6 um (kept: M7 carried 0.1% of the signal wires in run 28's global
+# route), and 1.45% with all three.
 set m6_first  [expr {ceil(($strip_bottom + $tile_halo_y - $core_south) / $row_height) * $row_height + 1.593}]
-set m6_straps [expr {int(($strip_top - $core_south - $m6_first) / 10.8)}]
+set m6_straps [expr {int(ceil(($strip_top - $core_south - $m6_first - 0.672) / 10.8))}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_first \
   -number_of_straps $m6_straps
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 12.0 -offset [expr {$m5_offset + 6.0}]
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 6.0 -offset [expr {fmod($m5_offset, 6.0)}]
 
 # The south port strip and the channels between the tiles. Fed only by the
 # channels' M5 pairs, which run 125 um up to the strip's M6, the port

@@ -128,11 +128,26 @@ set port_balance_step      37
 set port_balance_buffer    BUFx4_ASAP7_75t_R
 set hold_margin       5
 set min_clock_layer   M4
+# Trunk balance after global route (trunk_balance.tcl): one buffer of about
+# this delay (ps at SS) a round in front of each early trunk pin
+set trunk_balance_buffer BUFx4_ASAP7_75t_R
+set trunk_balance_step   18
+set trunk_balance_rounds 6
+# The same groups on the routed database's extracted parasitics, balanced by
+# flavour in the ECO (eco_util.tcl) to within this tolerance (ps at SS)
+set eco_clock_groups [dict create \
+  taps  [lmap t {0 1 2 3 4 5 6 7} {expr {"clock_tap_$t/Y"}}] \
+  tiles [lmap t {0 1 2 3 4 5 6 7} {expr {"u_tile$t/clk"}}]]
+set eco_clock_tolerance 8
+set eco_clock_max_swaps 40
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set feed_buffer       BUFx4_ASAP7_75t_R
+# Margins (%) of the electrical repair on global route parasitics
+set grt_slew_margin   40
+set grt_cap_margin    25
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # ----------------------------------------------------------------------------

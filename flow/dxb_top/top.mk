@@ -91,12 +91,13 @@ TOP_TREE := flow/lib/tree_report.tcl flow/lib/tree_repair.tcl flow/dxb_top/clock
 
 # The tree and functional repair, then hold in shift mode in a second session
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_scan.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/cts.tcl \
-                      flow/dxb_top/shift_hold.tcl
+                      flow/dxb_top/shift_hold.tcl flow/dxb_top/func_repair.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/4_cts.log flow/dxb_top/cts.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/4_cts_shift_hold.log flow/dxb_top/shift_hold.tcl
 
 $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/grt.tcl \
-                        flow/dxb_top/cuts.tcl flow/dxb_top/tile_feeds.tcl
+                        flow/dxb_top/cuts.tcl flow/dxb_top/tile_feeds.tcl flow/dxb_top/trunk_balance.tcl \
+                        flow/dxb_top/func_repair.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/5_1_grt.log flow/dxb_top/grt.tcl
 
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_SESSION) flow/dxb_top/route.tcl

@@ -72,6 +72,15 @@ set block [ord::get_db_block]
 set before [eco_snapshot $block]
 
 set routed [eco_routed_nets $block]
+
+# A block that names clock trunk groups (setup.tcl) has them balanced first
+if {[info exists eco_clock_groups]} {
+  step balance_clock
+  set clock_swaps [eco_balance_clock $eco_clock_groups $eco_clock_tolerance $eco_clock_max_swaps \
+    $out_dir/reports/5_2_eco_clock_balance.txt]
+  eco_report "after clock balance ($clock_swaps swaps)"
+  step repair_setup
+}
 eco_repair_setup $setup_margin $out_dir/5_2_eco_before.spef $sdc_func
 eco_report "after setup repair"
 

@@ -408,3 +408,103 @@ proc eco_check_swaps {block before} {
   }
   return $swaps
 }
+
+# ----------------------------------------------------------------------------
+# Clock trunk balance by flavour
+# ----------------------------------------------------------------------------
+
+# A block's clock trunk ends in groups of pins that should see the clock
+# together (for the top: the eight taps' outputs, and the eight tiles' clk
+# pins). A member later than its group's earliest, as first measured, by
+# more than the tolerance is brought forward by a faster flavour of one buffer on its
+# path from the clock port, chosen among the buffers whose every member
+# downstream, in any group, is late, the one that serves the most members
+# first. No other cell changes, so the routing stays as it is.
+
+# Cells on the clock path from the port to a pin, nearest first
+proc eco_clock_chain {pin} {
+  set chain {}
+  set current [get_pins $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set cell [eco_driver $current]
+    if {$cell eq ""} {
+      return $chain
+    }
+    lappend chain [get_full_name $cell]
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] != 1} {
+      return $chain
+    }
+    set current $inputs
+  }
+  stage_fail "clock path to $pin is deeper than 64 cells"
+}
+
+# groups: a dict of group name to a list of pins; returns the number of swaps
+proc eco_balance_clock {groups tolerance max_swaps report} {
+  set out [open $report w]
+  set chains [dict create]
+  dict for {group pins} $groups {
+    foreach pin $pins {
+      dict set chains $pin [eco_clock_chain $pin]
+    }
+  }
+  # Each group's target is its earliest member as first measured, so that
+  # a swap that brings one member ahead of it does not make the others late
+  set targets [dict create]
+  dict for {group pins} $groups {
+    dict set targets $group [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+  }
+  set swaps 0
+  while {1} {
+    set late [dict create]
+    puts $out "arrivals at SS (ps), swap $swaps:"
+    dict for {group pins} $groups {
+      set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+      set earliest [dict get $targets $group]
+      foreach pin $pins arrival $arrivals {
+        set flag [expr {$arrival - $earliest > $tolerance}]
+        if {$flag} {
+          dict set late $pin 1
+        }
+        puts $out [format "  %-8s %-26s %8.1f %s" $group $pin $arrival [expr {$flag ? "late" : ""}]]
+      }
+    }
+    if {[dict size $late] == 0 || $swaps >= $max_swaps} {
+      break
+    }
+    # Members downstream of each cell
+    set serves [dict create]
+    dict for {pin chain} $chains {
+      foreach cell $chain {
+        dict lappend serves $cell $pin
+      }
+    }
+    set best ""
+    set best_count 0
+    dict for {cell pins} $serves {
+      set all_late 1
+      foreach pin $pins {
+        if {![dict exists $late $pin]} {
+          set all_late 0
+          break
+        }
+      }
+      if {!$all_late || [llength $pins] <= $best_count} continue
+      set master [eco_next_flavour [[eco_inst [get_cells $cell]] getMaster] faster]
+      if {$master eq ""} continue
+      set best $cell
+      set best_count [llength $pins]
+      set best_master $master
+    }
+    if {$best eq ""} {
+      puts $out "no faster flavour left on a path that serves only late members"
+      break
+    }
+    puts $out "swap $best to [$best_master getName] (serves $best_count late members)"
+    eco_swap [get_cells $best] $best_master
+    incr swaps
+  }
+  close $out
+  return $swaps
+}

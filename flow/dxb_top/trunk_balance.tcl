@@ -1,0 +1,131 @@
+# ============================================================================
+# trunk_balance.tcl : delay on the trunk's early branches after global route
+# ============================================================================
+
+# The trunk's nets each reach six sinks over 216 um, and the delay to one
+# sink follows the shape of the route. In run 28 the net into the east half
+# came back from the second global route 20 um out of line, partly on M2
+# and M3, and taps 4 to 7 stood 22 to 55 ps after taps 0 to 3 at SS; the
+# forward relays between the halves missed setup by 114 ps. The tiles' clock
+# buffers, on the same nets, spread over 78 ps.
+#
+# This step reads the arrival at SS on the global route's parasitics at
+# the last trunk pins: the inputs of the eight tap delay buffers, and the
+# tiles' clk pins. Each group is balanced to its latest pin, with buffers in
+# front of the early pins (balance_trunk), and each round is routed again
+# incrementally. The trunk's buffers are locked while the new ones are
+# legalised, so only the new buffers' nets and those of cells that moved
+# are routed again, and the trunk nets keep the shapes that were measured.
+# Every arrival before and after goes to a report.
+
+# Clock arrival at a pin at SS, in ps
+proc trunk_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# Each group: the pin whose arrival is balanced and the pin that a delay
+# buffer goes in front of
+proc trunk_balance_groups {} {
+  set groups {}
+  for {set t 0} {$t < 8} {incr t} {
+    dict set groups tap$t  [list clock_tap_${t}_delay/A clock_tap_${t}_delay/A]
+    dict set groups tile$t [list u_tile$t/clk clock_tile_$t/A]
+  }
+  return $groups
+}
+
+proc trunk_balance_table {out title} {
+  puts $out $title
+  dict for {name pins} [trunk_balance_groups] {
+    puts $out [format "  %-6s %-24s %8.1f ps" $name [lindex $pins 0] [trunk_arrival [lindex $pins 0]]]
+  }
+}
+
+# The pins of one kind (tap or tile): measured pin and front pin by index
+proc trunk_balance_pins {kind} {
+  set pins {}
+  for {set t 0} {$t < 8} {incr t} {
+    lappend pins [dict get [trunk_balance_groups] $kind$t]
+  }
+  return $pins
+}
+
+# Balances each kind to the arrival of its latest pin as first measured.
+# The first round puts one buffer in front of each pin that is early by
+# more than half a buffer and measures what that buffer added; the later
+# rounds put in front of each pin as many more as its measured step
+# rounds its remaining lead to. A target that was fixed at the start
+# cannot drift up as pins are delayed.
+proc balance_trunk {report buffer step_ps max_rounds} {
+  global block
+  set out [open $report w]
+  trunk_balance_table $out "before (SS, global route parasitics)"
+  set targets [dict create]
+  set steps [dict create]
+  foreach kind {tap tile} {
+    set latest 0.0
+    foreach pins [trunk_balance_pins $kind] {
+      set latest [expr {max($latest, [trunk_arrival [lindex $pins 0]])}]
+      dict set steps [lindex $pins 0] $step_ps
+    }
+    dict set targets $kind $latest
+    puts $out [format "target %s: %.1f ps" $kind $latest]
+  }
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    global_route -start_incremental
+    set added [dict create]
+    foreach kind {tap tile} {
+      set t -1
+      foreach pins [trunk_balance_pins $kind] {
+        incr t
+        lassign $pins measured front
+        set arrival [trunk_arrival $measured]
+        set step [dict get $steps $measured]
+        set count [expr {int(floor(([dict get $targets $kind] - $arrival) / $step + 0.5))}]
+        # One buffer in the first round, to measure it; at most four later
+        set count [expr {min($count, $round == 1 ? 1 : 4)}]
+        if {$count < 1} continue
+        set net [get_full_name [get_nets -of_objects [get_pins $front]]]
+        set inst [$block findInst [lindex [split $front /] 0]]
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+          insert_buffer -buffer_cell $buffer -net $net -load_pins [list $front] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clock_balance_${kind}${t}_${round}_$i -net_name clock_balance_${kind}${t}_${round}_${i}_net
+          set net [get_full_name [get_nets -of_objects [get_pins $front]]]
+        }
+        dict set added $measured [list $count $arrival]
+      }
+    }
+    if {[dict size $added] == 0} {
+      global_route -end_incremental
+      break
+    }
+    # The trunk's buffers stay where they are, so that their nets keep
+    # their routes
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^clock_(trunk|tap|tile)_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set buffers 0
+    dict for {measured entry} $added {
+      lassign $entry count before
+      incr buffers $count
+      set step [expr {max(5.0, ([trunk_arrival $measured] - $before) / $count)}]
+      dict set steps $measured $step
+    }
+    puts $out [format "round %d: %d buffers in front of %d pins" $round $buffers [dict size $added]]
+    puts "trunk balance: round $round, $buffers buffers in front of [dict size $added] pins"
+  }
+  trunk_balance_table $out "after"
+  close $out
+}
