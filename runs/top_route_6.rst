@@ -160,3 +160,33 @@ repair step                 68 min (8 th)   42 min (4 th)
   reference register's clock, whose arrival at FF stands 69 ps before
   theirs.
 - Route, ECO, final stage and sign-off of run 28, or of its successor.
+
+7 Detailed route and ECO
+========================
+
+Run 28 was routed after all, on 11 threads beside run 29's stages, with
+the route stage of the flow as in run 27: 0 violations after 3 h 9 min
+(peak 24.7 GB; 6,931 violations after the first repair pass, 309 after
+the fourth).
+
+The flavour ECO then ran with the flow of the commit that brings this
+section, which reads the functional SDC with the scan inputs' 100 ps
+budget (``runs/top_route_7.rst``, section 3) and balances the clock trunk
+by flavour first. On the extracted parasitics before any repair:
+
+==========================  ==================
+Figure                      Run 28, routed
+==========================  ==================
+setup WNS (SS)              -100.2 ps
+setup TNS (SS)              -2,214 ps
+hold WNS (FF)               -25.5 ps
+slew violations (SS)        138
+==========================  ==================
+
+The clock balance swapped 9 trunk buffers to faster flavours
+(``clock_trunk_4_7``, ``clock_trunk_2_3``, two taps and five tiles' clock
+buffers). At SS the taps went from 531.3 to 575.9 ps (44.6 ps apart) to
+525.3 to 538.8 ps, and the tiles' clk pins from 463.2 to 512.8 ps to
+463.5 to 470.0 ps. The worst setup slack went from -100.2 to -87.1 ps and
+hold from -25.5 to -21.4 ps; the setup misses left were between relays of
+the forward crossbar.

@@ -90,11 +90,20 @@ on M2 and M3, while the west half ran straight along it (the stage's route
 guides). Taps 4 to 7 came 22 to 55 ps after taps 0 to 3 at SS.
 
 A step after the second global route (``flow/dxb_top/trunk_balance.tcl``)
-reads the arrival at SS at the eight tap delay buffers' inputs and at the
-eight tiles' clock pins, and puts one BUFx4 in front of each pin that is
-earlier than the latest of its group by more than half a buffer (9 ps),
-in up to six rounds, each routed again incrementally. The trunk's own nets
-are not routed again, so they keep the shape that the step measured.
+reads the arrival at SS at the eight taps' inputs and at the eight tiles'
+clock pins, and balances each group to its latest pin with buffers in
+front of the early pins: one in the first round, whose delay it measures,
+then as many as that delay calls for, each round routed again
+incrementally. Each of those pins hangs alone on the net of its own trunk
+buffer, and the buffers go on that net, next to the trunk buffer, with the
+trunk's buffers locked, so the shared trunk nets keep the shape that was
+measured.
+
+A first version put the buffers in front of the tap delay buffers and the
+tiles' clock buffers, that is on the shared trunk nets. In run 29 (first
+global route, section 8) each round routed those nets again: the taps'
+spread at SS grew from 17.3 to 52.0 ps and the tiles' from 39.7 to
+51.2 ps.
 
 6 Other changes
 ===============
@@ -110,3 +119,42 @@ are not routed again, so they keep the shape that the step measured.
 - ``flow/dxb_top/top.mk`` now lists ``func_repair.tcl`` among the inputs
   of the tree and global route stages, and ``trunk_balance.tcl`` among
   those of global route.
+
+7 Clock tree (run 29)
+=====================
+
+The placement is run 27's: the grid lies above the rows and the placer
+does not read it, and the stage's summary is the same, figure for figure.
+The tree stage (2 threads):
+
+=======================  =========  ============================================
+Round                    Buffers    Hold WNS at FF after the round
+=======================  =========  ============================================
+1 (all enable nets)      6,166      -103.7 ps
+2 (all enable nets)      0          -103.7 ps
+3 (nets from ports)      445        -31.6 ps
+4 (port hold chains)     27         +5.0 ps (14 chains, none short of room)
+=======================  =========  ============================================
+
+After the tree: setup -2.0 ps at SS (TNS -6.3 ps), hold +4.9 ps at FF,
+61,804 logic cells. The shift-mode stage added 617 hold buffers (shift
+hold +19.9 ps at SS, +5.0 ps at FF). The tiles' clock pins stand between
+14.1 ps before and 3.4 ps after the top's register mean at SS.
+
+8 Global route, first try (run 29)
+==================================
+
+Global route ended with no overflow; M7 carried 0.06% of the demand.
+``repair_design`` found 1,714 slew and 8 capacitance violations with the
+40% margin and inserted 2,737 buffers on 1,166 nets (run 28: 1,408 on 668
+nets at 20%). Setup repair left -40.7 ps; hold repair added 1,301, 0 and 4
+buffers in its three rounds, and the port hold step 84 buffers in 51
+chains (16 short of setup room), for -19.2 ps at FF. The repair step took
+76 minutes on 4 threads.
+
+The trunk balance of the first version (section 5) then spread the taps
+and tiles, and the stage ended at setup -93.9 ps at SS (TNS -3,278 ps),
+from ``slc5_rsp_valid`` and ``slc5_rsp_data[71]`` into the head registers
+of slice 5's response input buffer, under tap 5, which the step had left
+52 ps before the latest tap, and hold -25.0 ps at FF; 67,262 logic cells and 12,239 um2. The database is
+kept outside the flow, and the stage ran again with the second version.

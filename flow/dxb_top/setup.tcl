@@ -128,9 +128,10 @@ set port_balance_step      37
 set port_balance_buffer    BUFx4_ASAP7_75t_R
 set hold_margin       5
 set min_clock_layer   M4
-# Trunk balance after global route (trunk_balance.tcl): one buffer of about
-# this delay (ps at SS) a round in front of each early trunk pin
-set trunk_balance_buffer BUFx4_ASAP7_75t_R
+# Trunk balance after global route (trunk_balance.tcl): buffers in front of
+# the early taps' inputs and tiles' clk pins, first one of about this delay
+# (ps at SS), then as many as their measured delay calls for
+set trunk_balance_buffer {tap BUFx4_ASAP7_75t_R tile BUFx12f_ASAP7_75t_R}
 set trunk_balance_step   18
 set trunk_balance_rounds 6
 # The same groups on the routed database's extracted parasitics, balanced by

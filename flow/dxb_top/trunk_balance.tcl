@@ -10,13 +10,18 @@
 # buffers, on the same nets, spread over 78 ps.
 #
 # This step reads the arrival at SS on the global route's parasitics at
-# the last trunk pins: the inputs of the eight tap delay buffers, and the
-# tiles' clk pins. Each group is balanced to its latest pin, with buffers in
-# front of the early pins (balance_trunk), and each round is routed again
-# incrementally. The trunk's buffers are locked while the new ones are
-# legalised, so only the new buffers' nets and those of cells that moved
-# are routed again, and the trunk nets keep the shapes that were measured.
-# Every arrival before and after goes to a report.
+# the inputs of the eight taps (behind their delay buffers) and at the
+# eight tiles' clk pins. Each group is balanced to its latest pin, with
+# buffers in front of the early pins (balance_trunk), and each round is
+# routed again incrementally. Each pin hangs alone on the net of its own
+# trunk buffer, so the buffers go on those nets, next to that trunk buffer,
+# and no net with other sinks gains or loses a pin. The trunk's buffers are
+# locked while the new ones are legalised, so the shared trunk nets are not
+# routed again and keep the shapes that were measured. (A first version put
+# the buffers in front of the tap delay buffers and the tiles' clock
+# buffers, on the shared nets: in run 29 each round routed those nets
+# again, and the taps' spread at SS grew from 17 to 52 ps.) Every arrival
+# before and after goes to a report.
 
 # Clock arrival at a pin at SS, in ps
 proc trunk_arrival {pin} {
@@ -28,8 +33,8 @@ proc trunk_arrival {pin} {
 proc trunk_balance_groups {} {
   set groups {}
   for {set t 0} {$t < 8} {incr t} {
-    dict set groups tap$t  [list clock_tap_${t}_delay/A clock_tap_${t}_delay/A]
-    dict set groups tile$t [list u_tile$t/clk clock_tile_$t/A]
+    dict set groups tap$t  [list clock_tap_$t/A clock_tap_$t/A]
+    dict set groups tile$t [list u_tile$t/clk u_tile$t/clk]
   }
   return $groups
 }
@@ -56,7 +61,7 @@ proc trunk_balance_pins {kind} {
 # rounds put in front of each pin as many more as its measured step
 # rounds its remaining lead to. A target that was fixed at the start
 # cannot drift up as pins are delayed.
-proc balance_trunk {report buffer step_ps max_rounds} {
+proc balance_trunk {report buffers step_ps max_rounds} {
   global block
   set out [open $report w]
   trunk_balance_table $out "before (SS, global route parasitics)"
@@ -86,8 +91,10 @@ proc balance_trunk {report buffer step_ps max_rounds} {
         set count [expr {min($count, $round == 1 ? 1 : 4)}]
         if {$count < 1} continue
         set net [get_full_name [get_nets -of_objects [get_pins $front]]]
-        set inst [$block findInst [lindex [split $front /] 0]]
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $front]] -filter "direction==output"]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         lassign [$inst getLocation] x y
+        set buffer [dict get $buffers $kind]
         for {set i 0} {$i < $count} {incr i} {
           insert_buffer -buffer_cell $buffer -net $net -load_pins [list $front] \
             -location [list [microns $x] [microns $y]] \
@@ -116,15 +123,15 @@ proc balance_trunk {report buffer step_ps max_rounds} {
     }
     global_route -end_incremental
     estimate_parasitics -global_routing
-    set buffers 0
+    set total 0
     dict for {measured entry} $added {
       lassign $entry count before
-      incr buffers $count
+      incr total $count
       set step [expr {max(5.0, ([trunk_arrival $measured] - $before) / $count)}]
       dict set steps $measured $step
     }
-    puts $out [format "round %d: %d buffers in front of %d pins" $round $buffers [dict size $added]]
-    puts "trunk balance: round $round, $buffers buffers in front of [dict size $added] pins"
+    puts $out [format "round %d: %d buffers in front of %d pins" $round $total [dict size $added]]
+    puts "trunk balance: round $round, $total buffers in front of [dict size $added] pins"
   }
   trunk_balance_table $out "after"
   close $out
