@@ -335,12 +335,12 @@ standard-cell area without taps.
      - ``top_route_5.rst``
    * - 28
      - top
-     - scan chains, clock tree and global route on run 27's placement; hold repair off the clock-gate enables
-     - -114.2
-     - -3,720
-     - -35.3
+     - scan chains to GDS on run 27's placement; hold repair off the clock-gate enables; route, flavour ECO with clock balance (global route: -114.2, -3,720, -35.3)
+     - 0.0
      - 0
-     - --
+     - -9.1
+     - 0
+     - 0
      - 65,639
      - 12,053
      - ``top_route_6.rst``

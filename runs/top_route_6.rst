@@ -190,3 +190,32 @@ buffers). At SS the taps went from 531.3 to 575.9 ps (44.6 ps apart) to
 463.5 to 470.0 ps. The worst setup slack went from -100.2 to -87.1 ps and
 hold from -25.5 to -21.4 ps; the setup misses left were between relays of
 the forward crossbar.
+
+The ECO's later steps (each with its 30-minute budget; 10 threads):
+
+=========================  ==========  ==========  ===============
+After                      Setup WNS   Hold WNS    Slew violations
+=========================  ==========  ==========  ===============
+extraction                 -100.2 ps   -25.5 ps    138
+clock balance (9 swaps)    -87.1 ps    -21.4 ps    138
+setup repair               0.0 ps      -18.1 ps    138
+slew repair                0.0 ps      -18.1 ps    29
+hold repair                0.0 ps      -9.1 ps     35
+=========================  ==========  ==========  ===============
+
+297 cells changed flavour, and no cell was added, removed or moved. The
+hold step spent its budget with 398 candidates left. Extraction took
+2 minutes and the ECO 65; the final stage 7 minutes and the GDS (381
+cells, the eight tiles placed) 1 minute.
+
+At the final stage (``reports/6_final_summary.txt``): setup 0.0 ps at SS,
+hold -9.1 ps at FF and +7.6 ps at SS, 65,639 logic cells, 12,053 um2.
+The worst hold path is still from ``slc3_rsp_valid`` into
+``u_xbar_rsp/u_in3/head_pending[1]`` (run 29's port hold chains are not
+in this run). Of the 35 slew misses at SS (worst 477 ps at
+``wire17232/A``), 10 are wire repeaters and 12 tile feed buffers of the
+global route's repair, at its 20% margin. The taps stand between 525.3
+and 540.1 ps at SS, and the tiles' clock pins 6.1 to 12.6 ps before the
+top's register mean with their views' insertion delay.
+
+The README's picture of the routed top is this run's final stage.
