@@ -219,3 +219,34 @@ and 540.1 ps at SS, and the tiles' clock pins 6.1 to 12.6 ps before the
 top's register mean with their views' insertion delay.
 
 The README's picture of the routed top is this run's final stage.
+
+8 Partial sign-off of the routed layout
+=======================================
+
+Run 28's final database and GDS were signed off in part, in two runs with
+folders of their own, with the configuration and pending list of the
+commit that brings this section (``--only
+slack,electrical,parasitics,corners,placement,grid,power,ir`` on 7 jobs,
+and ``--only drc,lvs`` on 3):
+
+===========  =======  ========================================================
+Check        Verdict  Figure
+===========  =======  ========================================================
+placement    PASS     4 of 4 items
+grid         PASS     7 of 7 items
+power        PASS     4 of 4 items
+lvs          PASS     7 of 7 items (traced to the cells' and the tile's pins)
+parasitics   PASS     3 of 3 items
+corners      PASS     11 of 11 items
+slack        OPEN     func SS setup -2.4 ps (1 endpoint, ``slc6_rsp_valid``
+                      to a response input buffer's clock-gate enable); func
+                      FF hold -10.9 ps (25 endpoints, 94.8 ps in all), TT
+                      -3.0 ps (1); shift FF hold -9.7 ps (22), TT -4.1 ps (1)
+electrical   OPEN     slew: 35 pins at SS, 20 at TT and FF, worst 477 ps at
+                      ``wire17232/A``
+ir           --       VDD solve 1.94% (13.6 mV) against 1.9%, at 280.7,
+                      191.4 um on the strip's north edge
+===========  =======  ========================================================
+
+The hold misses are the slice inputs' head registers of section 4 and a
+few relay-to-relay paths.
