@@ -344,3 +344,14 @@ standard-cell area without taps.
      - 65,639
      - 12,053
      - ``top_route_6.rst``
+   * - 29
+     - top
+     - floorplan to global route on run 27's synthesis: north-edge grid, port hold chains, trunk balance after global route (second try; first: -93.9, -3,278, -25.0)
+     - -111.8
+     - -2,254
+     - -23.3
+     - 0
+     - --
+     - 67,265
+     - 12,242
+     - ``top_route_7.rst``

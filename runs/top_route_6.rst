@@ -244,8 +244,8 @@ slack        OPEN     func SS setup -2.4 ps (1 endpoint, ``slc6_rsp_valid``
                       -3.0 ps (1); shift FF hold -9.7 ps (22), TT -4.1 ps (1)
 electrical   OPEN     slew: 35 pins at SS, 20 at TT and FF, worst 477 ps at
                       ``wire17232/A``
-ir           --       VDD solve 1.94% (13.6 mV) against 1.9%, at 280.7,
-                      191.4 um on the strip's north edge
+ir           OPEN     VDD 1.937% (13.6 mV) against 1.9%, at 280.6, 191.4 um
+                      on the strip's north edge; VSS 1.822% passes
 ===========  =======  ========================================================
 
 The hold misses are the slice inputs' head registers of section 4 and a

@@ -10,8 +10,9 @@ Run 29 builds the top again from the floorplan, on run 27's synthesis
 the fixes for the open items that runs 27 and 28 left: the drop at the
 strip's north edge, the clock trunk after global route, the slice inputs'
 hold and the scan inputs' functional setup. Its stages ran one by one
-with the stage scripts of the working tree that this record's commit
-holds, in a folder of their own, beside run 28's detailed route.
+in a folder of their own, beside run 28's detailed route and ECO: the
+floorplan to the first global route with the stage scripts of commit
+cec289d, and the second global route with those of commit b12a138.
 
 2 Power grid at the strip's north edge
 ======================================
@@ -96,8 +97,9 @@ front of the early pins: one in the first round, whose delay it measures,
 then as many as that delay calls for, each round routed again
 incrementally. Each of those pins hangs alone on the net of its own trunk
 buffer, and the buffers go on that net, next to the trunk buffer, with the
-trunk's buffers locked, so the shared trunk nets keep the shape that was
-measured.
+trunk's buffers locked, so that the shared trunk nets would keep the shape
+that was measured. In run 29 this did not hold (section 9), and the step
+is switched off.
 
 A first version put the buffers in front of the tap delay buffers and the
 tiles' clock buffers, that is on the shared trunk nets. In run 29 (first
@@ -158,3 +160,29 @@ from ``slc5_rsp_valid`` and ``slc5_rsp_data[71]`` into the head registers
 of slice 5's response input buffer, under tap 5, which the step had left
 52 ps before the latest tap, and hold -25.0 ps at FF; 67,262 logic cells and 12,239 um2. The database is
 kept outside the flow, and the stage ran again with the second version.
+
+9 Global route, second try (run 29)
+===================================
+
+The stage ran again from the tree's database with the second version of
+the trunk balance (5 threads, 1 h 52 min beside the ECO and sign-off of
+run 28; 69 minutes in the repair). After the repair and the second global
+route, the taps' inputs stood between 535.9 and 553.1 ps at SS (17.2 ps
+apart) and the tiles' clock pins between 492.8 and 532.5 ps (39.7 ps).
+The step put 8 buffers in front of 8 pins in its first round and 18 in
+front of 12 pins in its second, and then found every pin at or past its
+group's target, so it stopped. The taps then stood between 562.8 and
+594.6 ps (31.8 ps apart) and the tiles between 527.9 and 597.1 ps
+(69.2 ps). Pins that got no buffer moved as well (``clock_tap_2``, the
+taps' target, by +41.5 ps; ``u_tile3``, the tiles' target, by +20.0 ps),
+so the shared trunk nets' delays changed although none of their pins
+did. The cause was not found before this stop; the incremental global
+route may route other nets again to clear the overflow that the new
+buffers bring.
+
+The stage ended at setup -111.8 ps at SS (TNS -2,254 ps) and hold
+-23.3 ps at FF. The step is switched off in ``flow/dxb_top/setup.tcl``
+(no rounds; its report of the arrivals stays), and this database is not
+to be routed: the next run takes the global route stage again without
+it, and the ECO's balance by flavour (run 28: taps from 44.6 to 14.8 ps
+apart) is left to bring the taps together on the routed parasitics.

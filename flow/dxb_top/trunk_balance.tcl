@@ -22,6 +22,11 @@
 # buffers, on the shared nets: in run 29 each round routed those nets
 # again, and the taps' spread at SS grew from 17 to 52 ps.) Every arrival
 # before and after goes to a report.
+#
+# This version did not hold either: in run 29's second try, pins that got
+# no buffer moved by up to 41.5 ps, and the taps' spread grew from 17.2
+# to 31.8 ps and the tiles' from 39.7 to 69.2 ps. The cause is not found,
+# and setup.tcl gives the step no rounds.
 
 # Clock arrival at a pin at SS, in ps
 proc trunk_arrival {pin} {
