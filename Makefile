@@ -40,7 +40,8 @@ route_stage_inputs = $(FLOW_LIB)/report.tcl $(FLOW_LIB)/tree_report.tcl $(FLOW_L
 
 cts_inputs   = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/tree_repair.tcl flow/$(1)/clock.tcl \
   $(call route_stage_inputs,$(1))
-grt_inputs   = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB)/grt.tcl $(call route_stage_inputs,$(1))
+grt_inputs   = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB)/grt.tcl $(wildcard flow/$(1)/port_hold.tcl) \
+  $(call route_stage_inputs,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/scan.tcl \
   $(call route_stage_inputs,$(1))
 eco_inputs   = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_util.tcl $(call route_stage_inputs,$(1))

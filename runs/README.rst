@@ -355,3 +355,14 @@ standard-cell area without taps.
      - 67,265
      - 12,242
      - ``top_route_7.rst``
+   * - 30
+     - tile
+     - global route on run 25's tree with the core, reset, response valid and credit inputs repaired for hold 30 ps beyond their budget (for the flat design); route, ECO and final running
+     - -5.4
+     - -109.2
+     - +2.8
+     - 0
+     - --
+     - 29,957
+     - 4,696
+     - ``tile_route_5.rst``

@@ -1,0 +1,127 @@
+==========================================================================
+Run record: flat timing of top run 28, and tile inputs held for it, run 30
+==========================================================================
+
+1 Runs
+======
+
+This record holds the project's own checks over both levels on top run 28
+with tile run 25 (flat timing, IR sum), the diagnosis of the flat hold
+misses at the tiles' core inputs, and tile run 30, which repairs those
+inputs' hold in the tile against tighter budgets.
+
+2 Flat timing of top run 28 with tile run 25
+============================================
+
+``scripts/flat_timing.sh`` ran on the top's sign-off netlist and
+parasitics of run 28's partial sign-off and on the tile's of run 25
+(``--top-netlist`` and ``--top-spef`` set to that sign-off run's
+``layout/final.v`` and ``parasitics/{corner}.spef``; 17 minutes on 4
+threads). It ended::
+
+    flat_timing FAIL func SS: hold WNS -11.8 ps (and 3 more sessions)
+
+=====  ======  =========  ==========  ========  ==========
+Mode   Corner  Setup WNS  Setup TNS   Hold WNS  Hold TNS
+=====  ======  =========  ==========  ========  ==========
+func   SS      0.0        0.0         -11.8     -130.0
+func   FF      +208.0     0.0         -17.0     -3,608.2
+shift  SS      +4,608.2   0.0         -10.1     -87.0
+shift  FF      +4,766.2   0.0         -16.4     -3,334.2
+=====  ======  =========  ==========  ========  ==========
+
+Setup now passes flat (run 24, on runs 22 and 23: -19.1 ps). The hold
+misses are of two kinds:
+
+- top: the slice inputs into the response input buffers' head registers,
+  -13.2 ps at FF, the same paths that the top's own sign-off of run 28
+  found (-10.9 ps); run 29's delay chains are for them;
+- boundary: the core inputs into the tiles' edge registers. A diagnostic
+  session of its own (the same script's reading of the design, then every
+  endpoint under 25 ps of hold slack through a tile pin) counted 449
+  endpoints below zero at func FF: 157 from ``coreN_cmd_data``, 265 from
+  ``coreN_wr_data``, 21 from ``coreN_done_data``, 5 from
+  ``coreN_cmd_valid`` and one from the top's ``tile_reset_n[7]`` register
+  into tile 7's reset register (-3.2 ps). They lie in tiles 4 to 7 (76,
+  120, 119 and 123 endpoints), tile 1 (9) and tile 3 (2). At func SS 30
+  endpoints miss, the worst ``core5_done_data[6]`` and
+  ``core1_done_data[4]`` at -11.8 ps.
+
+The worst path (``core5_cmd_data[27]`` into ``u_tile5/u_fq/u_edge/q[27]``
+at FF) takes its input delay from the register nearest the mean arrival
+over both levels' registers, a write buffer register of tile 1 at
+411.5 ps. The capture register's clock runs through the top's trunk and
+tile 5's tree to 473.0 ps, and the two clock paths share only the trunk's
+first two repeaters (83 to 95 ps), so the 5% derates act on about 330 ps
+and 380 ps that they do not share. In the tile's own timing they act on
+the tile's tree alone, and in the top's own timing on the top's paths and
+the view's arcs. A second diagnostic session read the top with the
+tile's FF view, as sign-off does, and took the worst hold slack from each
+input port: for the 372 core inputs in both lists, the top's own slack
+stood 17.4 to 26.0 ps above the flat one (20.3 ps on average), the
+largest at the ``coreN_cmd_valid`` inputs. The top's trunk also brings
+tile 5's clock pin late at FF: the trunk wire into ``clock_trunk_4_7`` has
+77 ps of delay and 230 ps of slew there.
+
+The setup paths nearest zero flat are ``core0_cmd_valid`` into tile 0's
+fetch queue ``held_count`` (+0.3 ps at SS) and ``core0_done_valid`` into
+the ring's ``done_hold_q`` (+3.4 ps). A ``cmd_valid`` input thus has about
+12 ps of hold to find flat and no setup to give, so the delay cannot go
+on the top's side of the pin: in the tile, the hold path ends at the
+fetch queue's ``edge_valid`` register and the setup path at
+``held_count``, and only there can the two branches be told apart.
+
+3 IR drop of both levels on top run 28
+======================================
+
+``scripts/ir_sum.py`` on the top's partial sign-off of run 28 and the
+tile's sign-off of run 25 ended::
+
+    ir_sum PASS worst 1.937% at top cells VDD (limit 2.4%)
+
+Each tile instance's sum of the top's drop at its pins and the tile's own
+worst drop lies between 0.487% and 0.750% on VDD and between 0.381% and
+0.720% on VSS. The worst is the top's own cells (1.937% VDD, 1.822%
+VSS), which the top's own limit of 1.9% does not yet meet on VDD (run
+29's grid is for it).
+
+4 Input hold beyond the budget (tile run 30)
+============================================
+
+The global route stage (``flow/lib/grt.tcl``) gained a step for a block
+that has a ``port_hold.tcl``: after the two repair rounds, the inputs
+that the file names get their minimum input delay lowered by its margin,
+hold is repaired once more with no margin of its own, and the SDC is read
+again. ``flow/dxb_tile/port_hold.tcl`` names the core inputs, the reset
+and the crossbar's response valid and credit inputs, with 30 ps: the
+largest difference above (26.0 ps) with 4 ps to spare. The Makefile
+lists the file among the global route stage's inputs, so the tile's
+placement and tree stand.
+
+Run 30 took run 25's tree database (``4_cts.odb``) through the new
+global route stage on 4 threads. Its two repair rounds gave the same
+counts as run 25's (45 and 13 slew violations, 158 and 140 hold
+buffers).
+
+A first try repaired the step's hold with the stage's 5 ps margin. It
+inserted 244 buffers for 142 endpoints, and hold went from -17.3 ps to
++5.0 ps at FF against the tightened budgets. Setup went to -5.4 ps at SS
+(TNS -109.2 ps, 20 endpoints in the ring's ``row_q`` registers from
+``ring_in_pic[2]``), against +1.1 ps in run 25. The data path is the same
+as run 25's, cell for cell and delay for delay: the input delay's
+reference register stands 6.5 ps later (837.0 ps against 830.5 ps at
+SS), since the SDC, read again after the step, picks the register nearest
+the mean arrival anew. The flavour ECO met run 25's -34.1 ps after
+extraction. The step's repair now has no margin of its own, so that it
+takes only the named inputs' paths, and the margin is 30 ps instead of
+25 ps with the stage's 5 ps folded in.
+
+The second try (4 threads, 19 minutes) read -22.3 ps at FF against the
+tightened budgets before the step's repair, inserted 228 buffers, and
+left those inputs at +0.2 ps against the tightened budgets, so at least
+30 ps above the SDC's. Against the SDC the stage ended at setup -5.4 ps
+at SS (the same 20 ring endpoints, for the reason above) and hold +2.8 ps
+at FF, as in run 25; 29,957 logic cells (228 more than run 25's global
+route), 4,695.9 um2, 62.5% utilization. The detailed route, the flavour
+ECO and the final stage followed on 6 threads, beside the top's detailed
+route of run 29 on 9.
