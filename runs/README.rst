@@ -346,14 +346,14 @@ standard-cell area without taps.
      - ``top_route_6.rst``
    * - 29
      - top
-     - floorplan to global route on run 27's synthesis: north-edge grid, port hold chains, trunk balance after global route (second try; first: -93.9, -3,278, -25.0)
-     - -111.8
-     - -2,254
-     - -23.3
+     - floorplan to global route on run 27's synthesis: north-edge grid, port hold chains; third try of the global route stage, without the trunk balance (first and second, with it: -93.9, -3,278, -25.0 and -111.8, -2,254, -23.3); detailed route running
+     - -60.9
+     - -1,880
+     - -36.9
      - 0
      - --
-     - 67,265
-     - 12,242
+     - 67,239
+     - 12,237
      - ``top_route_7.rst``
    * - 30
      - tile

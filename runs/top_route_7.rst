@@ -186,3 +186,28 @@ The stage ended at setup -111.8 ps at SS (TNS -2,254 ps) and hold
 to be routed: the next run takes the global route stage again without
 it, and the ECO's balance by flavour (run 28: taps from 44.6 to 14.8 ps
 apart) is left to bring the taps together on the routed parasitics.
+
+10 Global route, third try (run 29)
+===================================
+
+The stage ran again from the tree's database with the trunk balance
+switched off (8 threads, 1 h 33 min, beside the flat timing and the
+clock check of run 28; 71 minutes in the repair). It followed the second
+try up to the repair, figure for figure: 2,737 slew buffers on 1,166
+nets, setup -40.7 ps at SS after setup repair, 1,301, 0 and 4 hold
+buffers in the three rounds, and 84 buffers in 51 port hold chains (16
+short of setup room), for hold -19.2 ps at FF. After the second global
+route the taps' inputs stood between 542.2 and 590.2 ps at SS (48.0 ps
+apart) and the tiles' clock pins between 501.3 and 572.4 ps (71.1 ps);
+at FF the tiles' registers stood 17.6 to 35.7 ps after the top's
+register mean.
+
+The stage ended at setup -60.9 ps at SS (TNS -1,880 ps), from
+``slc5_rsp_valid`` and ``slc5_rsp_data[71]`` into slice 5's response
+input buffer head registers under tap 5, one of the two earliest taps,
+and ``core5_cmd_valid`` into tile 5 (-39.7 ps), whose clock pin is the
+earliest; hold -36.9 ps at FF, between the two crossbars' output
+registers under different taps; 67,239 logic cells, 12,236.7 um2, no
+overflow. Run 28's global route had ended at -114.2 ps and -35.3 ps, and
+its ECO's clock balance by flavour then met setup. The detailed route
+started on 9 threads, beside tile run 30's on 6 (``runs/tile_route_5.rst``).
