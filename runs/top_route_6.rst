@@ -250,3 +250,28 @@ ir           OPEN     VDD 1.937% (13.6 mV) against 1.9%, at 280.6, 191.4 um
 
 The hold misses are the slice inputs' head registers of section 4 and a
 few relay-to-relay paths.
+
+9 Clock check of the routed layout
+==================================
+
+The ``clocks`` check ran alone on run 28's final database (``--only
+clocks`` on 3 jobs in a folder of its own, 2 hours 46 minutes, most of it
+in the single-threaded timing audit at func SS), with the pending list of
+commit ed3f95f. All 13 of its own items passed, and the check failed only
+on the pending row ``dxb_top:clocks``, under which nothing failed any
+more; the row is removed.
+
+=====================================  =========================================
+Item                                   Figure
+=====================================  =========================================
+port register skew, func SS            46.3 ps against 47.15 ps (0 of 3,150
+                                       over), ``u_xbar_rsp/u_in7`` dest
+                                       register 46.3 ps before the mean
+port register skew, func TT and FF     33.3 ps and 30.2 ps
+port register skew, shift SS           118.9 ps against 500 ps
+clock pin slew, TT                     55.3 ps against 60 ps (0 of 15,811 over)
+pclk port register skew                2.9 ps against 200 ps
+=====================================  =========================================
+
+The port register skew at SS passes by 0.9 ps, so run 29's layout, whose
+tree and ECO differ, has to be measured again.
