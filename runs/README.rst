@@ -346,23 +346,23 @@ standard-cell area without taps.
      - ``top_route_6.rst``
    * - 29
      - top
-     - floorplan to global route on run 27's synthesis: north-edge grid, port hold chains; third try of the global route stage, without the trunk balance (first and second, with it: -93.9, -3,278, -25.0 and -111.8, -2,254, -23.3); detailed route running
+     - floorplan to global route on run 27's synthesis: north-edge grid, port hold chains; third try of the global route stage, without the trunk balance (first and second, with it: -93.9, -3,278, -25.0 and -111.8, -2,254, -23.3); detailed route with 0 violations; ECO on tile run 30's views running
      - -60.9
      - -1,880
      - -36.9
      - 0
-     - --
+     - 0
      - 67,239
      - 12,237
      - ``top_route_7.rst``
    * - 30
      - tile
-     - global route on run 25's tree with the core, reset, response valid and credit inputs repaired for hold 30 ps beyond their budget (for the flat design); route, ECO and final running
-     - -5.4
-     - -109.2
-     - +2.8
+     - global route on run 25's tree with the core, reset, response valid and credit inputs repaired for hold 30 ps beyond their budget (for the flat design), route, ECO by flavour, final, views (global route: -5.4, -109.2, +2.8)
+     - +0.3
      - 0
-     - --
+     - +2.5
+     - 0
+     - 0
      - 29,957
      - 4,696
      - ``tile_route_5.rst``

@@ -125,3 +125,39 @@ at FF, as in run 25; 29,957 logic cells (228 more than run 25's global
 route), 4,695.9 um2, 62.5% utilization. The detailed route, the flavour
 ECO and the final stage followed on 6 threads, beside the top's detailed
 route of run 29 on 9.
+
+5 Detailed route (tile run 30)
+==============================
+
+The detailed route took 3 hours 19 minutes on 6 threads (16.0 hours of
+processor time, 12.6 GB at its peak), beside the top's on 9, and ended
+with no violation after 10 passes:
+
+=====  ===========
+Pass   Violations
+=====  ===========
+0      14,572
+1      3,042
+2      2,502
+3      182
+4      32
+5      11
+6      8
+7      7
+8      7
+9      0
+=====  ===========
+
+Wire: 227,402 um and 362,996 vias (run 25: 225,637 um, 360,146 vias).
+
+6 ECO and final (tile run 30)
+=============================
+
+The flavour ECO (6 threads, 8 minutes) found setup -22.5 ps at SS (TNS
+-222.8 ps), hold +0.9 ps at FF and 41 slew misses on its extraction (run
+25: -34.1 ps, +1.2 ps, 40). Its swaps took setup to +0.3 ps, the slew
+misses to none (14 drivers made faster) and hold to +2.5 ps; no cell was
+added, removed or moved. The final stage reads setup +0.3 ps at SS, hold
++2.5 ps at FF, 29,957 logic cells, 4,695.9 um2 and 62.5% utilization.
+Run 30's files then replaced run 25's in ``build/dxb_tile`` (run 25's are
+kept outside the checkout), and the views were written from them.

@@ -211,3 +211,19 @@ registers under different taps; 67,239 logic cells, 12,236.7 um2, no
 overflow. Run 28's global route had ended at -114.2 ps and -35.3 ps, and
 its ECO's clock balance by flavour then met setup. The detailed route
 started on 9 threads, beside tile run 30's on 6 (``runs/tile_route_5.rst``).
+
+11 Detailed route (run 29)
+==========================
+
+The detailed route took 3 hours 18 minutes on 9 threads (27.2 hours of
+processor time, 24.3 GB at its peak), beside tile run 30's on 6, and
+ended with no violation after 8 passes (42,729, 6,894, 5,152, 328, 10, 3,
+3 and 0; run 28: 42,710, 6,931, 4,993, 309, 17, 0). Wire: 1,030,113 um
+and 867,430 vias. The ECO's extraction followed (4 threads, 2 minutes).
+
+The tile's abstract of run 30, against run 25's, has the same pins, and
+its blockage on every layer reaches 65.333 um from the tile's west edge
+instead of 65.297 um, 36 nm nearer the east edge. Run 29 was routed
+against run 25's abstract, so the top's wires in the channels east of
+each tile may stand nearer the tile's own metal than the router allowed
+for; the top's DRC on the merged GDS has not run yet.
