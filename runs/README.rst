@@ -7,7 +7,7 @@ Dobrich-XBAR runs
 
 Each run of the flow that decided something is listed below, with its
 record. ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of
-tile run 25 and of top run 24 (the sign-off of run 23's layout), written by
+tile run 30 (run 25 before it) and of top run 24 (the sign-off of run 23's layout), written by
 ``signoff run signoff/NAME.toml --record``; later runs are compared with it. Slack is at SS for setup and at FF for hold, in ps. Area is the
 standard-cell area without taps.
 

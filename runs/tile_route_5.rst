@@ -161,3 +161,33 @@ added, removed or moved. The final stage reads setup +0.3 ps at SS, hold
 +2.5 ps at FF, 29,957 logic cells, 4,695.9 um2 and 62.5% utilization.
 Run 30's files then replaced run 25's in ``build/dxb_tile`` (run 25's are
 kept outside the checkout), and the views were written from them.
+
+7 Sign-off (tile run 30)
+========================
+
+The whole sign-off run (``signoff run signoff/dxb_tile.toml -j 8``, 13
+minutes beside run 29's ECO and CI) on run 30's final database, GDS and
+views ended::
+
+    SIGNOFF PASS dxb_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+==========================  ==========================================
+Figure                      Result
+==========================  ==========================================
+setup at SS                 +0.27 ps
+hold at FF                  +2.5 ps (SS +12.6 ps)
+clock pin slew              35.8 ps at TT (limit 60 ps)
+port skew                   21.4 ps at SS (limit 47.15 ps)
+clock latency               288.0 ps at SS
+DRC                         0 violations (36 of 91 windows)
+static IR drop (virus)      0.259% VDD (1.81 mV), 0.216% VSS
+power (virus, TT)           8.24 mW
+utilization                 62.5%
+wire                        227,402 um, 362,996 vias
+gate-level runs             20 of 20
+==========================  ==========================================
+
+The scan shift simulation of the final netlist (``make -f
+scripts/scan_shift.mk scan-shift-tile``, 96 s) passes: 2 chains of 3,005
+flops, each inverting. A second whole run with ``--record`` wrote these
+figures to ``runs/signoff.csv`` in place of run 25's.
