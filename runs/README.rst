@@ -346,10 +346,10 @@ standard-cell area without taps.
      - ``top_route_6.rst``
    * - 29
      - top
-     - floorplan to global route on run 27's synthesis: north-edge grid, port hold chains; third try of the global route stage, without the trunk balance (first and second, with it: -93.9, -3,278, -25.0 and -111.8, -2,254, -23.3); detailed route with 0 violations; ECO on tile run 30's views running
-     - -60.9
-     - -1,880
-     - -36.9
+     - floorplan to global route on run 27's synthesis: north-edge grid, port hold chains; third try of the global route stage, without the trunk balance (first and second, with it: -93.9, -3,278, -25.0 and -111.8, -2,254, -23.3); detailed route with 0 violations, flavour ECO on tile run 30's views, final, GDS (global route: -60.9, -1,880, -36.9)
+     - -20.0
+     - -139.6
+     - -8.3
      - 0
      - 0
      - 67,239

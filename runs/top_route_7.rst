@@ -227,3 +227,26 @@ instead of 65.297 um, 36 nm nearer the east edge. Run 29 was routed
 against run 25's abstract, so the top's wires in the channels east of
 each tile may stand nearer the tile's own metal than the router allowed
 for; the top's DRC on the merged GDS has not run yet.
+
+12 ECO and final on tile run 30's views (run 29)
+================================================
+
+The flavour ECO ran on the routed database with the views of tile run 30
+(8 threads, 44 minutes, beside the tile's sign-off and CI). On the
+extraction it found setup -30.5 ps at SS, hold -14.2 ps at FF and 10
+slew misses (run 28: -100.2 ps, -25.5 ps, 138). The clock balance made
+12 swaps; setup repair reached -20.8 ps, slew repair left 9 misses, and
+hold repair -8.3 ps. 266 cells changed flavour, and no cell was added,
+removed or moved. The final stage (6 minutes) reads setup -20.0 ps at SS
+(TNS -139.6 ps), hold -8.3 ps at FF, 67,239 logic cells and 12,236.7 um2;
+the GDS holds all eight tiles, and the README shows the routed picture.
+
+After the ECO the taps stand within 18.8 ps at SS and the tiles' clock
+pins within 16.4 ps, with the tiles' registers 6.5 to 22.9 ps before the
+top's register mean. The setup misses are the ``coreN_cmd_valid`` inputs
+into the tiles (-20.0 ps into tile 2, -19.5 ps into tile 6), through
+tile run 30's view: the tile's budget for them (380 ps) assumes the
+tile's mean arrival 15 ps after the top's, and the tile's new hold
+repair on its core inputs may have delayed the ``cmd_valid`` setup
+branch as well; neither has been checked yet. Run 28, on tile run 25's
+views, met setup on these inputs after its ECO.
