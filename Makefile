@@ -44,7 +44,8 @@ grt_inputs   = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB)/grt.tcl $(wildcard flow/$(1)/
   $(call route_stage_inputs,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/scan.tcl \
   $(call route_stage_inputs,$(1))
-eco_inputs   = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_util.tcl $(call route_stage_inputs,$(1))
+eco_inputs   = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_util.tcl \
+  $(wildcard flow/$(1)/port_setup.tcl flow/$(1)/port_hold.tcl) $(call route_stage_inputs,$(1))
 final_inputs = $(BUILD)/$(1)/5_2_eco.odb $(FLOW_LIB)/final.tcl $(call route_stage_inputs,$(1))
 gds_inputs   = $(BUILD)/$(1)/6_final.def $(FLOW_LIB)/stream.py flow/$(1)/setup.tcl
 view_inputs  = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(FLOW_LIB)/views.tcl \
