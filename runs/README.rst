@@ -7,7 +7,7 @@ Dobrich-XBAR runs
 
 Each run of the flow that decided something is listed below, with its
 record. ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of
-tile run 30 (run 25 before it) and of top run 24 (the sign-off of run 23's layout), written by
+tile run 31 (runs 30 and 25 before it) and of top run 24 (the sign-off of run 23's layout), written by
 ``signoff run signoff/NAME.toml --record``; later runs are compared with it. Slack is at SS for setup and at FF for hold, in ps. Area is the
 standard-cell area without taps.
 
@@ -361,6 +361,17 @@ standard-cell area without taps.
      - +0.3
      - 0
      - +2.5
+     - 0
+     - 0
+     - 29,957
+     - 4,696
+     - ``tile_route_5.rst``
+   * - 31
+     - tile
+     - run 30's routed database through the ECO with the core inputs' setup met against budgets 40 ps tighter, for the top (128 swaps), final, views, sign-off (SIGNOFF PASS)
+     - +0.3
+     - 0
+     - +1.0
      - 0
      - 0
      - 29,957

@@ -10,9 +10,9 @@ dxb_tile,core_area_um2,7578.33
 dxb_tile,die_area_um2,7977.13
 dxb_tile,excepted_endpoints,0
 dxb_tile,exceptions,2
-dxb_tile,hold_slack_ns,0.002515
+dxb_tile,hold_slack_ns,0.000995
 dxb_tile,period_ns,0.943
-dxb_tile,power_mw,8.24155
+dxb_tile,power_mw,8.25543
 dxb_tile,setup_slack_ns,0.00027
 dxb_tile,synth_cells,24812
 dxb_tile,timed_endpoints,24682

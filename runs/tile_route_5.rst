@@ -1,14 +1,15 @@
-==========================================================================
-Run record: flat timing of top run 28, and tile inputs held for it, run 30
-==========================================================================
+===================================================================================
+Run record: flat timing of top run 28, and tile inputs held for it, runs 30 and 31
+===================================================================================
 
 1 Runs
 ======
 
 This record holds the project's own checks over both levels on top run 28
 with tile run 25 (flat timing, IR sum), the diagnosis of the flat hold
-misses at the tiles' core inputs, and tile run 30, which repairs those
-inputs' hold in the tile against tighter budgets.
+misses at the tiles' core inputs, tile run 30, which repairs those
+inputs' hold in the tile against tighter budgets, and tile run 31, whose
+ECO gives the core inputs' setup a margin for the top.
 
 2 Flat timing of top run 28 with tile run 25
 ============================================
@@ -191,3 +192,88 @@ The scan shift simulation of the final netlist (``make -f
 scripts/scan_shift.mk scan-shift-tile``, 96 s) passes: 2 chains of 3,005
 flops, each inverting. A second whole run with ``--record`` wrote these
 figures to ``runs/signoff.csv`` in place of run 25's.
+
+8 Core input setup at the top (tile run 31)
+===========================================
+
+Top run 29's ECO on run 30's views left setup at -20.0 ps at SS on the
+``coreN_cmd_valid`` inputs into the tiles (``runs/top_route_7.rst``
+section 12). Two diagnostic STA sessions on the final files measured the
+cause:
+
+- The tile alone (run 30's final database and parasitics, its SDC): the
+  worst path from ``core_cmd_valid``, into the fetch queue's
+  ``held_count[4]``, has +11.3 ps at SS. The top, through the tile's SS
+  view, reads -20.3 ps on the same input of tile 2 (``sta`` on run 29's
+  final netlist and parasitics): the two stand 31.3 ps apart. The top
+  counts the input from its reference register, and the 5% derates act
+  on the whole clock path below the trunk's first stages, which the
+  reference register and the tile's clock pin do not share; the tile's
+  budget counts from its own registers.
+- Run 30's view holds a setup arc 13.8 ps longer than run 25's on that
+  input (210.4 ps against 196.6 ps, falling data at SS) and a hold arc
+  13.1 ps shorter (82.8 ps against 95.9 ps). The port hold step of run
+  30's global route had put two buffers (71 ps at SS) between the port
+  and its port buffer, on the stem that the ``held_count`` path shares,
+  not on the branch into the ``edge_valid`` register that needs the hold.
+- At the top after run 29's ECO, every other core input has at least
+  +1.8 ps of setup at SS (``core0_wr_data[78]``) and +12.7 ps of hold at
+  FF (``core7_cmd_valid``).
+
+The ECO stage (``flow/lib/eco.tcl``) gained a step for a block that has a
+``port_setup.tcl``: its flavour repairs read an SDC of the stage's own
+(``5_2_eco.sdc``, written from the block's SDC), in which the named
+inputs' maximum delay is the file's and, where the block has a
+``port_hold.tcl``, their minimum delay is the global route stage's
+tightened one, so that a setup swap on an input's stem does not spend
+the hold margin bought there. The block's SDC is read again before the
+stage's report. ``flow/dxb_tile/port_setup.tcl`` sets 420 ps on the core
+inputs: the SDC's 380 ps and 40 ps, which covers the 31.3 ps with 8.7 ps
+to spare. The Makefile lists both files among the ECO stage's inputs.
+
+Run 31 is run 30's routed database through that ECO (4 threads, 10
+minutes). Against the ECO's budgets it read setup -28.9 ps at SS, hold
+-2.3 ps at FF and 41 slew misses; setup repair reached +0.3 ps, slew
+repair no misses, and hold repair +0.2 ps. 128 cells changed flavour
+(run 30's ECO: 97), and no cell was added, removed or moved. Against the
+SDC the stage and the final stage read setup +0.3 ps at SS and hold
++1.0 ps at FF (run 30: +0.3 ps, +2.5 ps), 29,957 logic cells, 4,695.9 um2
+and 62.5% utilization. In the SS view the ``core_cmd_valid`` setup arc
+falls from 210.4 ps to 177.6 ps and its hold arc from 105.5 ps to
+90.1 ps (falling data); the abstract is unchanged. Run 31's files
+replaced run 30's in ``build/dxb_tile`` (run 30's are kept outside the
+checkout), and the views were written from them.
+
+The scan shift simulation of the final netlist (``make -f
+scripts/scan_shift.mk scan-shift-tile``, 102 s) passes: 2 chains of 3,005
+flops, each inverting.
+
+9 Sign-off (tile run 31)
+========================
+
+The whole sign-off run with ``--record`` (``signoff run
+signoff/dxb_tile.toml -j 7 --record``, 15 minutes beside top run 32's
+ECO) on run 31's final database, GDS and views ended::
+
+    SIGNOFF PASS dxb_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv`` in place of run 30's.
+
+==========================  ==========================================
+Figure                      Result (run 30)
+==========================  ==========================================
+setup at SS                 +0.27 ps (+0.27 ps)
+hold at FF                  +1.0 ps, SS +13.0 ps (+2.5 ps, +12.6 ps)
+clock pin slew              35.8 ps at TT, limit 60 ps (35.8 ps)
+port skew                   30.3 ps at SS, limit 47.15 ps (21.4 ps)
+clock latency               287.7 ps at SS (288.0 ps)
+DRC                         0 violations, 36 of 91 windows (0)
+static IR drop (virus)      0.259% VDD, 0.216% VSS (the same)
+power (virus, TT)           8.26 mW (8.24 mW)
+utilization                 62.5% (62.5%)
+gate-level runs             20 of 20 (20 of 20)
+==========================  ==========================================
+
+The port skew rose by 8.9 ps: the write buffer's edge payload register
+``q[10]`` now has its clock 30.3 ps before the mean at SS; why the
+flavour ECO moved it has not been looked into.
