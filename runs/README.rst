@@ -377,3 +377,14 @@ standard-cell area without taps.
      - 29,957
      - 4,696
      - ``tile_route_5.rst``
+   * - 32
+     - top
+     - run 29's routed database through the flavour ECO again, on tile run 31's views (264 swaps), final, GDS
+     - +1.1
+     - 0
+     - -8.3
+     - 0
+     - 0
+     - 67,239
+     - 12,237
+     - ``top_route_7.rst``

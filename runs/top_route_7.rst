@@ -1,6 +1,6 @@
-==========================================================
-Run record: top grid, trunk balance and port hold, run 29
-==========================================================
+==================================================================
+Run record: top grid, trunk balance and port hold, runs 29 and 32
+==================================================================
 
 1 Run
 =====
@@ -250,3 +250,33 @@ tile's mean arrival 15 ps after the top's, and the tile's new hold
 repair on its core inputs may have delayed the ``cmd_valid`` setup
 branch as well; neither has been checked yet. Run 28, on tile run 25's
 views, met setup on these inputs after its ECO.
+
+13 ECO and final on tile run 31's views (run 32)
+================================================
+
+Tile run 31 (``runs/tile_route_5.rst`` section 8) gives the core inputs
+40 ps of setup beyond their budget, for the top, and leaves the tile's
+abstract as it was. Run 32 is run 29's routed database (and its
+extraction) through the flavour ECO again, on run 31's views, on the
+flow of commit 84b2b53 (7 threads, 50 minutes, beside the tile's
+sign-off and CI). It found setup -30.5 ps at SS, hold -14.2 ps at FF and
+10 slew misses, as run 29 did: the worst setup path before repair is not
+a core input. The clock balance made 12 swaps; setup repair reached
++0.9 ps, slew repair left 9 misses, and hold repair -8.3 ps. 264 cells
+changed flavour (run 29: 266), and no cell was added, removed or moved.
+
+The final stage (8 minutes) reads setup +1.1 ps at SS (TNS 0), hold
+-8.3 ps at FF, 15.8 ps at SS, 67,239 logic cells and 12,236.7 um2; the
+tiles' clock pins and registers stand where run 29 put them (the ECO
+swaps the same trunk buffers). The hold misses are the forward crossbar's
+relay registers (``u_xbar_fwd/u_half1/g_relay[3]``), between registers of
+the top, which a flavour swap cannot mend; the 9 slew misses are wire
+repeaters and tile feed buffers on long nets (worst ``wire18484/A``,
+388 ps against 320 ps at SS). Both need buffers, which the flavour ECO
+cannot add: the buffer ECO with incremental routing
+(``flow/lib/eco_route.tcl``) is the stage for them, and is still a trial
+outside the chain to the final stage.
+
+Run 32's files, with run 29's earlier stages, replaced run 28's in
+``build/dxb_top`` (run 28's are kept outside the checkout), and the
+GDS with all eight tiles of run 31 was streamed.
