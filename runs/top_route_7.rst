@@ -280,3 +280,41 @@ outside the chain to the final stage.
 Run 32's files, with run 29's earlier stages, replaced run 28's in
 ``build/dxb_top`` (run 28's are kept outside the checkout), and the
 GDS with all eight tiles of run 31 was streamed.
+
+14 Flat timing of top run 32 with tile run 31
+=============================================
+
+``scripts/flat_timing.sh --out build/flat_timing32`` ran on the netlist
+and parasitics that the top's whole sign-off run of run 32 wrote
+(``build/signoff/dxb_top``) and on the tile's of run 31's sign-off (4
+threads, 25 minutes, beside both). It ended::
+
+    flat_timing FAIL func FF: hold WNS -8.3 ps (and 1 more sessions)
+
+=====  ======  =========  ==========  ========  ==========
+Mode   Corner  Setup WNS  Setup TNS   Hold WNS  Hold TNS
+=====  ======  =========  ==========  ========  ==========
+func   SS      0.0        0.0         +4.7      0.0
+func   FF      +207.8     0.0         -8.3      -38.5
+shift  SS      +4,600.6   0.0         +5.2      0.0
+shift  FF      +4,757.9   0.0         -8.3      -26.1
+=====  ======  =========  ==========  ========  ==========
+
+On top run 28 with tile run 25 the same check read hold -17.0 ps at func
+FF on 449 endpoints (TNS -3,608.2 ps) and -11.8 ps at func SS
+(``runs/tile_route_5.rst`` section 2). At func FF the 18 endpoints left
+(the sum of the ten worst of each kind equals the TNS) are:
+
+- nine of the top's own, the worst -8.3 ps from
+  ``u_xbar_fwd/u_half1/g_relay[3].u_relay/head_request[1]`` into the
+  scan input of the same relay's ``g_entry[1].ctrl_q[15]``, the misses
+  of the top's own final stage;
+- nine at the tiles' core inputs, most into tile 7, whose clock stands
+  latest at FF (41.2 ps after the top's register mean): ``core7_cmd_valid``
+  into the fetch queue's ``edge_valid`` -6.8 ps, ``core3_wr_data[79]``
+  -2.4 ps, ``core7_wr_valid`` -2.1 ps, ``core7_done_data[15]`` -1.8 ps and
+  five more down to -0.1 ps.
+
+Setup meets with nothing to spare at the boundary: ``core0_wr_data[78]``
+into tile 0's write buffer ``wr_ready_q`` reads 0.0 ps at func SS, and
+the tiles' inside paths +0.3 ps.
