@@ -7,7 +7,7 @@ Dobrich-XBAR runs
 
 Each run of the flow that decided something is listed below, with its
 record. ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of
-tile run 31 (runs 30 and 25 before it) and of top run 24 (the sign-off of run 23's layout), written by
+tile run 31 (runs 30 and 25 before it) and of top run 32 (run 24, the sign-off of run 23's layout, before it), written by
 ``signoff run signoff/NAME.toml --record``; later runs are compared with it. Slack is at SS for setup and at FF for hold, in ps. Area is the
 standard-cell area without taps.
 
@@ -379,7 +379,7 @@ standard-cell area without taps.
      - ``tile_route_5.rst``
    * - 32
      - top
-     - run 29's routed database through the flavour ECO again, on tile run 31's views (264 swaps), final, GDS
+     - run 29's routed database through the flavour ECO again, on tile run 31's views (264 swaps), final, GDS, whole sign-off (SIGNOFF FAIL: 23 passed; crossings, macros, clocks and the IR pending row failed; slack and slew open)
      - +1.1
      - 0
      - -8.3

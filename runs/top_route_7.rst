@@ -318,3 +318,69 @@ FF on 449 endpoints (TNS -3,608.2 ps) and -11.8 ps at func SS
 Setup meets with nothing to spare at the boundary: ``core0_wr_data[78]``
 into tile 0's write buffer ``wr_ready_q`` reads 0.0 ps at func SS, and
 the tiles' inside paths +0.3 ps.
+
+15 Sign-off (run 32)
+====================
+
+The whole sign-off run with ``--record`` (``signoff run
+signoff/dxb_top.toml -j 8 --record``, 4 hours 23 minutes, beside flat timing, the
+scan shift simulation and run 33) on run 32's final database and GDS with
+tile run 31's views and GDS ended::
+
+    SIGNOFF FAIL dxb_top (not signed off): 23 passed; failed: crossings, macros, ir, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+lock, size, design               pass
+structure, bench, coverage       pass
+equiv, rtl, gatesim              pass (20 of 20 gate-level runs)
+mutants                          pass
+placement                        pass
+lvs                              pass (metal and vias traced to the cells' pins)
+drc                              pass, no violation in the 236 of the die's
+                                 1,180 windows that the deck ran on
+parasitics, corners              pass
+crossings                        fail: ``scan_out[4]`` from ``u_apb.req_addr``
+                                 (APB clock), no qualifier in the functional
+                                 mode
+slack                            open: setup met at every corner in both
+                                 modes; hold -8.3 ps at FF in both modes, 9 of
+                                 34,294 endpoints, 21.5 ps in all
+electrical                       open: 9 pins over the 320 ps slew limit at
+                                 each corner, worst 388 ps at ``wire18484/A``
+clocks                           fail: port register skew 50.5 ps at SS
+                                 against 47.15 ps, 8 of 3,150 port registers
+exceptions, constrained, sdc     pass
+power                            pass, 102.4 mW (TT) at the virus workload
+grid, routing                    pass (0 opens, 0 shorts, 0 rule violations)
+ir                               VDD 1.348% (9.44 mV), VSS 1.187% against
+                                 1.9%: the drop passes; the check fails only
+                                 because the ``dxb_top:ir`` pending row had
+                                 nothing left to cover, and the row is removed
+macros                           fail: the tile's abstract in the top's
+                                 database differs from run 31's LEF in 12
+                                 ways, the obstructions on the threshold
+                                 implant layers among them (run 29 was routed
+                                 with run 25's abstract)
+levels, goals                    pass
+===============================  ==============================================
+
+Run 28's partial sign-off had read setup -2.4 ps at SS, hold -10.9 ps at
+FF on 25 endpoints and 35 slew misses; its clock check passed with a port
+register skew of 46.3 ps. The top's timing audit, one session a mode on
+one thread, took 85 minutes in the functional mode and 70 in the shift
+mode.
+
+16 IR sum of top run 32 with tile run 31
+========================================
+
+``scripts/ir_sum.py`` on the top's sign-off of run 32 and the tile's of
+run 31 (1 minute, with the maps) ended::
+
+    ir_sum PASS worst 1.348% at top cells VDD (limit 2.4%)
+
+Each tile instance's sum of the top's drop at its pins and the tile's own
+lies between 0.488% and 0.751% on VDD and between 0.382% and 0.721% on
+VSS; the top's own cells read 1.348% (VDD) and 1.187% (VSS). The maps at
+1.25 times the power are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``.

@@ -22,7 +22,11 @@
 # detailed router's track assignment took every net, it reported DRT-1231
 # (no access point) on the scan-enable pin of a register that no change
 # touched, and its first pass had done 20% after 22 minutes on 4 threads
-# when it was stopped.
+# when it was stopped. On run 32's database (run 33, with the views of tile
+# run 31) it inserted 126 hold buffers (hold -8.3 to +5.0 ps at FF), left
+# the 9 slew misses, destroyed the wires of 123 nets, and the detailed
+# router stopped with DRT-1231 on the scan input of a register, about 35
+# minutes in, on 4 and on 7 threads, with and without the padding below.
 
 if {[file exists $::env(BLOCK_DIR)/session.tcl]} {
   source $::env(BLOCK_DIR)/session.tcl
@@ -113,6 +117,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The new cells keep a site clear on each side, so that they take no
+# access point from the pins of the locked cells beside them
+set new_names {}
+dict for {id inst} $changed {
+  if {![dict exists $old_insts $id]} {
+    lappend new_names [$inst getName]
+  }
+}
+if {[llength $new_names]} {
+  set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -156,9 +171,47 @@ dict for {id net} $touched {
 puts "eco route: wires of $destroyed of [dict size $touched] touched nets destroyed"
 global_route -end_incremental -verbose
 
+# The router can stop with DRT-1231, a pin without an access point, on run
+# 32's database on the scan input of a register beside a new buffer. That
+# pin's net loses its wires too, and the route runs again, three times at
+# most.
 step detailed_route
-detailed_route \
-  -output_drc $out_dir/reports/5_3_eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $out_dir/reports/5_3_eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  # The router prints the database's names, escapes and all; the pin's
+  # name follows the last unescaped divider
+  foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $name
+  }
+  if {[incr attempt] > 3 || [llength $pins] == 0} {
+    write_db [file rootname $out_db]_failed.odb
+    stage_fail "detailed route stopped: $message"
+  }
+  foreach name $pins {
+    regexp -indices {.*[^\\](/)} $name -> divider
+    set split [lindex $divider 0]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      stage_fail "detailed route stopped on pin $name, whose cell is not in the database"
+    }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco route: DRT-1231 on $name, wires of net [$net getName] destroyed, attempt [expr {$attempt + 1}]"
+  }
+}
 set violations [detailed_route_num_drvs]
 if {$violations} {
   write_db [file rootname $out_db]_failed.odb
