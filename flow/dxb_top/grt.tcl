@@ -61,7 +61,8 @@ write_db $out_dir/5_1_grt_pre_repair.odb
 # at up to 494 ps against 320 ps; with a margin of 20%, 23 pins of run 27
 # ended at up to 575 ps, 22 of them wire repeaters and tile feed buffers).
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin \
+  -max_wire_length $grt_max_wire_length
 repair_func_timing $setup_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -200,14 +200,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "chain $chain starts on [inst_path [lindex $before $first]], ahead of $first APB registers"
     set before [concat [list [lindex $before $first]] [lreplace $before $first $first]]
   }
-  # The nearest flop that is no synchronizer's first stage ends the chain
+  # The nearest register of the core clock that is no synchronizer's first
+  # stage ends the chain. scan_out is timed against the core clock, and in
+  # run 32 chain 4 ended on an APB register, whose path to scan_out[4] was a
+  # crossing with no qualifier in the functional mode (sign-off's crossings)
   if {[llength $after]} {
     set last [expr {[llength $after] - 1}]
-    while {$last >= 0 && ![may_end_chain [lindex $after $last]]} {
+    while {$last >= 0 && !([may_end_chain [lindex $after $last]] && [may_start_chain [lindex $after $last]])} {
       incr last -1
     }
     if {$last < 0} {
-      stage_fail "chain $chain has no flop that may end it"
+      stage_fail "chain $chain has no flop on the core clock that may end it"
+    }
+    if {$last < [llength $after] - 1} {
+      puts "chain $chain ends on [inst_path [lindex $after $last]], after [expr {[llength $after] - 1 - $last}] other registers"
     }
     set after [concat [lreplace $after $last $last] [list [lindex $after $last]]]
   }

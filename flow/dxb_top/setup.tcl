@@ -121,8 +121,11 @@ set apb_clock_mux     u_apb_clock_mux/u_mux
 set clock_sink_max_distance 25
 # Registers on port paths: those more than lead + tolerance (ps) before
 # their mean get chains of this buffer, about 37 ps each at SS (a trial on
-# run 26's tree), aimed at lead ps before the mean (sign-off allows 47.2)
-set port_balance_lead      20
+# run 26's tree), aimed at lead ps before the mean (sign-off allows 47.2).
+# With a lead of 20 ps, run 29's tree left the earliest 36.7 ps before the
+# mean, and its sign-off read 50.5 ps on the routed layout: the lead of
+# 10 ps buffers every register more than about 29 ps early
+set port_balance_lead      10
 set port_balance_tolerance 15
 set port_balance_step      37
 set port_balance_buffer    BUFx4_ASAP7_75t_R
@@ -153,6 +156,12 @@ set feed_buffer       BUFx4_ASAP7_75t_R
 # Margins (%) of the electrical repair on global route parasitics
 set grt_slew_margin   40
 set grt_cap_margin    25
+# Longest wire (um) that the electrical repair leaves unbuffered. Run 32's
+# nine slew misses (up to 388 ps against 320 ps) were wire repeaters and
+# tile feed buffers on the tile configuration nets, driven by BUFx16f
+# repeaters about 147 um away; the wire's slew grows with the square of
+# its length
+set grt_max_wire_length 100
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # ----------------------------------------------------------------------------

@@ -34,11 +34,18 @@ set_case_analysis 1 [get_ports $scan_enable]
 # chains between registers are repaired here.
 set_false_path -hold -from [get_ports {core* slc*}]
 
+# The margin is wider than the functional stages' one. Run 32's sign-off
+# missed hold by 8.3 ps at FF, in both modes, on nine chain links (a scan
+# flop's QN straight into the next one's SI, in the forward crossbar's
+# relays) that this stage had repaired to 5 ps: the later stages moved
+# their clocks. Such a link has about a cycle of setup room in both modes,
+# so 20 ps costs only buffers.
+set shift_hold_margin 20
 step repair_hold
 foreach corner {slow fast} {
   puts [format "shift hold before repair: %.1f ps at %s" [worst_slack_ps min $corner] $corner]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
