@@ -26,6 +26,22 @@ estimate_parasitics -placement
 read_sdc_after_tree $sdc_func
 
 # ----------------------------------------------------------------------------
+# Long wires
+# ----------------------------------------------------------------------------
+
+# Wires over grt_max_wire_length get repeaters here, on placement
+# parasitics, before the first global route. On global route parasitics
+# (a first try of run 34) every repeater routed its nets again, and the
+# repair had not ended after 40 minutes.
+step long_wires
+unset_case_analysis [get_ports test_mode]
+repair_design -max_wire_length $grt_max_wire_length
+read_sdc_after_tree $sdc_func
+detailed_placement
+estimate_parasitics -placement
+read_sdc_after_tree $sdc_func
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 step global_route
@@ -61,8 +77,7 @@ write_db $out_dir/5_1_grt_pre_repair.odb
 # at up to 494 ps against 320 ps; with a margin of 20%, 23 pins of run 27
 # ended at up to 575 ps, 22 of them wire repeaters and tile feed buffers).
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin \
-  -max_wire_length $grt_max_wire_length
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_func_timing $setup_margin $hold_margin
 detailed_placement
 optimize_mirroring
