@@ -388,3 +388,14 @@ standard-cell area without taps.
      - 67,239
      - 12,237
      - ``top_route_7.rst``
+   * - 34
+     - top
+     - synthesis to global route by ``make`` on tile run 31's views: chains end on core-clock registers, port clock chains aimed 10 ps before the mean, shift hold to 20 ps, repeaters on wires over 100 um; first pass of the detailed route (42,784 violations), then stopped
+     - -75.5
+     - -1,177
+     - -5.9
+     - 0
+     - not run
+     - 66,804
+     - 12,231
+     - ``top_route_8.rst``

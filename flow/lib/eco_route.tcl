@@ -27,6 +27,11 @@
 # the 9 slew misses, destroyed the wires of 123 nets, and the detailed
 # router stopped with DRT-1231 on the scan input of a register, about 35
 # minutes in, on 4 and on 7 threads, with and without the padding below.
+# With three sites of padding (run 35, 14 threads) it stopped there again,
+# 13 minutes into the detailed route: that register (98.982, 135.81 um)
+# has no new cell within 3 um, and its scan input's net (_02266_) was not
+# touched and kept its wires, so the router misses an access point on a
+# pin that the repair did not change.
 
 if {[file exists $::env(BLOCK_DIR)/session.tcl]} {
   source $::env(BLOCK_DIR)/session.tcl
@@ -125,8 +130,9 @@ dict for {id inst} $changed {
     lappend new_names [$inst getName]
   }
 }
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 3}]
 if {[llength $new_names]} {
-  set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+  set_placement_padding -instances [get_cells $new_names] -left $padding -right $padding
 }
 detailed_placement
 foreach inst $locked {
@@ -170,17 +176,27 @@ dict for {id net} $touched {
 }
 puts "eco route: wires of $destroyed of [dict size $touched] touched nets destroyed"
 global_route -end_incremental -verbose
+# The database ahead of the detailed route, to look into its failures
+write_db [file rootname $out_db]_placed.odb
 
 # The router can stop with DRT-1231, a pin without an access point, on run
 # 32's database on the scan input of a register beside a new buffer. That
 # pin's net loses its wires too, and the route runs again, three times at
 # most.
 step detailed_route
+# A trial (ECO_PIN_ACCESS=separate): the access points are found by
+# pin_access and stored in the database, and the router reads them
+# instead of finding its own
+set eco_route_options {}
+if {[info exists ::env(ECO_PIN_ACCESS)] && $::env(ECO_PIN_ACCESS) eq "separate"} {
+  pin_access
+  set eco_route_options [list -no_pin_access]
+}
 set attempt 0
 while 1 {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route \
+    detailed_route {*}$eco_route_options \
       -output_drc $out_dir/reports/5_3_eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1
   } message]
   set text [utl::teeStringEnd]
@@ -200,7 +216,11 @@ while 1 {
   foreach name $pins {
     regexp -indices {.*[^\\](/)} $name -> divider
     set split [lindex $divider 0]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set inst_name [string range $name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       stage_fail "detailed route stopped on pin $name, whose cell is not in the database"
     }

@@ -1,0 +1,158 @@
+===================================================================
+Run record: top rebuilt on tile run 31's views, run 34
+===================================================================
+
+1 Run
+=====
+
+Run 34 builds the top again with ``make final-top TOP_THREADS=12``, from
+synthesis, in an empty ``build/dxb_top``, on the flow of commit f0c1a9a
+and the views of tile run 31 (``runs/tile_route_5.rst`` section 8). It is
+the first top layout since run 27 that ``make`` made from committed files
+alone: run 32 was run 29's placement, tree and routing, made on tile run
+25's views, with an ECO on run 31's. Synthesis wrote the same netlist as
+run 27's, byte for byte.
+
+It answers four of the items that run 32's whole sign-off left open
+(``runs/top_route_7.rst`` section 15):
+
+- **crossings**: ``scan_out[4]`` was driven by an APB register;
+- **macros**: the tile's abstract in the top's database was run 25's;
+- **clocks**: port register skew 50.5 ps against 47.15 ps;
+- **slack** and **electrical**: hold -8.3 ps at FF on nine chain links,
+  and nine slew misses on the tile configuration nets.
+
+2 Changes
+=========
+
+- **Scan chain ends** (``flow/dxb_top/scan.tcl``). Since run 28 a chain
+  starts on a register of the core clock; it now ends on one as well,
+  the nearest to the tile's scan pin along the chain's second band that
+  is also no synchronizer's first stage. In run 34 chain 4 starts on
+  ``u_regs/base_lo[26]`` ahead of 3 APB registers and ends on
+  ``u_regs/cfg_valid`` after one; chain 6 starts on
+  ``u_regs/cmd_wdata[22]`` ahead of one.
+- **Port balance lead** (``flow/dxb_top/setup.tcl``). The chains of
+  clock buffers behind early port registers aim 10 ps before the mean
+  instead of 20 ps, so that every register more than about 29 ps early
+  gets one. Run 29's tree had left the earliest at 36.7 ps before the
+  mean, and run 32's sign-off read 50.5 ps on the routed layout.
+- **Shift-mode hold margin** (``flow/dxb_top/shift_hold.tcl``). The
+  shift-mode hold repair after the tree works to 20 ps instead of 5 ps.
+  Run 32's nine hold misses (-8.3 ps at FF in both modes) were chain
+  links, a scan flop's QN straight into the next one's SI in the forward
+  crossbar's relays, which this stage had repaired to 5 ps; a chain link
+  has about a cycle of setup room in both modes.
+- **Wire length** (``flow/dxb_top/grt.tcl``). The global route stage
+  first buffers every wire over 100 um, on placement parasitics, before
+  its first global route. Run 32's nine slew misses (up to 388 ps against
+  320 ps at SS) were wire repeaters and tile feed buffers on the tile
+  configuration nets (``tile_cfg_data``), each driven by a BUFx16f
+  repeater about 147 um away. A first try (commit f0c1a9a) gave the limit
+  to the electrical repair on global route parasitics instead; there each
+  new repeater routed its nets again (a stack trace showed the repair
+  inside the incremental global router), 2,088 of the tree's 61,127
+  signal nets span more than 100 um by their pins' bounding box, and the
+  stage was stopped 38 minutes after its start and started again from
+  the tree's database, with the step moved ahead of the global route.
+
+3 Synthesis to the tree (run 34)
+================================
+
+Synthesis, floorplan and placement took 25 minutes on 12 threads. The
+placement stage ends at setup -260.0 ps at SS, as run 27's did; the scan
+stage at +0.1 ps (16 chains of 3,991 or 3,992 flops, 2 lockup latches
+each, ``build/dxb_top/reports/scan_chains.txt``).
+
+The port balance after the tree (SS, placement parasitics):
+
+=====  ==========  ======  =======  ===============  ==============
+Round  Registers   Nets    Buffers  Earliest before  Latest after
+=====  ==========  ======  =======  ===============  ==============
+0      311         55      94       115.6 ps         32.7 ps
+1      13          4       4        34.0 ps          26.7 ps
+2      26          4       4        28.6 ps          26.6 ps
+3      0           0       0        26.7 ps          26.3 ps
+=====  ==========  ======  =======  ===============  ==============
+
+Run 29 ended at 36.7 ps before and 26.9 ps after. The functional hold
+repair added 5,383, 0 and 447 buffers in its three rounds (run 29: 6,166,
+0 and 445) and the port hold step 38 buffers in 18 chains (run 29: 27 in
+14), none short of setup room, and the tree stage ended at setup -1.3 ps at SS (TNS
+-1.8 ps) and hold +5.0 ps at FF. The shift-mode stage added 956 hold
+buffers (run 29: 617) and ended at +44.0 ps at SS and +20.0 ps at FF in
+shift mode.
+
+4 Global route (run 34)
+=======================
+
+The stage ran on 12 threads, 1 h 32 min, 64 minutes of it in the repair.
+The long-wire step put 1,122 buffers on 665 nets (664 long wires, 77
+slew misses on placement parasitics). The first global route ended with
+no overflow (23.5% of the resources in use). On its parasitics
+``repair_design`` found 1,223 slew and 8 capacitance misses and put
+1,509 buffers on 677 nets (run 29: 2,737 on 1,166); setup repair left
+-28.0 ps at SS (run 29: -40.7 ps). The hold rounds added 509, 0 and 4
+buffers, and the port hold step 49 buffers in 33 chains (2 short of
+setup room), for hold -3.1 ps at FF. After the second global route (no
+overflow) the stage ended at:
+
+=====================  ===============  ===============
+Figure                 Run 34           Run 29 (third)
+=====================  ===============  ===============
+setup WNS at SS        -75.5 ps         -60.9 ps
+setup TNS at SS        -1,177 ps        -1,880 ps
+hold WNS at FF         -5.9 ps          -36.9 ps
+logic cells            66,804           67,239
+cell area              12,230.5 um2     12,236.7 um2
+=====================  ===============  ===============
+
+The worst setup path is ``tile_cg_open`` into tile 7's ``cfg_cg_open``
+(-75.5 ps): a register clocked from tap 0, whose net crosses the strip
+through 11 BUFx16f repeaters to tile 7, and
+tile 7's clock pin stands 29 ps earlier than in run 29 (543.5 against
+572.4 ps at SS). Then come ``slc5_rsp_valid`` into slice 5's response
+input buffer (-47.2 ps) and ``tile_cg_open`` into the crossbars'
+``cg_open_q`` registers of port 7 (-38.4 ps). The flavour ECOs of runs 28
+and 29 recovered 114 and 61 ps from their global route figures, so the
+detailed route started.
+
+The worst hold path is the chain link that missed in run 32's sign-off:
+``u_xbar_fwd/u_half1/g_relay[3].u_relay/head_request[1]`` into the scan
+input of ``g_entry[1].ctrl_q[15]`` (-5.9 ps at FF), three hold buffers
+on the link and the capture clock 91 ps behind the launch clock at FF
+(an ungated register into a gated entry). The register's QN net also
+leads to a clock gate's enable, so the functional hold rounds that mark
+those nets leave it to the third round, which did not mend it.
+
+5 Detailed route, started (run 34)
+==================================
+
+The detailed route started on 14 threads at 08:20. Pin access took 3
+minutes; the first pass took 48.5 minutes (10.3 hours of processor time,
+24.5 GB at its peak) and ended with 42,784 violations (run 29: 42,729).
+The second pass had done 20% after 17 minutes when the run was stopped,
+at 09:33: at that pace the route would have ended after this stop, and
+a stop ends every run. It starts again from ``build/dxb_top/5_1_grt.odb``
+in the next session.
+
+6 Buffer ECO trials on run 32's database (runs 35 and 36)
+=========================================================
+
+The buffer ECO with incremental routing (``flow/lib/eco_route.tcl``) is
+the stage for hold and slew misses that need a new cell; on run 32's
+database (run 33, ``runs/top_route_7.rst`` section 16) its detailed
+route stopped on DRT-1231, no access point, at the scan input of
+``u_xbar_fwd/u_in1/g_entry[2].data_q[56]``. It ran again on run 32's
+database while run 34 was stopped, on 14 threads:
+
+- **Run 35**, new cells kept 3 sites clear on each side (1 before): the
+  same 126 hold buffers, no other cell moved, the wires of 123 nets
+  destroyed, and the router stopped on the same pin 13 minutes into the
+  detailed route. The database ahead of the detailed route shows that
+  register at (98.982, 135.81) um among other flops of the same input
+  buffer, with no new cell within 3 um; its scan input's net
+  (``_02266_``, from ``g_entry[1].data_q[56]``) was not touched and
+  still had its wires. The router misses an access point on a pin that
+  the repair did not change, and the pin access step before it had
+  reported no pin without one.
