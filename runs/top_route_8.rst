@@ -156,3 +156,12 @@ database while run 34 was stopped, on 14 threads:
   still had its wires. The router misses an access point on a pin that
   the repair did not change, and the pin access step before it had
   reported no pin without one.
+- **Run 36**, with ``pin_access`` run ahead of the detailed route and
+  the router told to read its access points (``ECO_PIN_ACCESS=separate``,
+  ``-no_pin_access``), was started twice. The first exited with status
+  1 ten minutes in, after its hold repair (123 hold buffers, and 3 slew
+  buffers that run 35 had not inserted), with no message in its log: its
+  standard output was discarded, and the cause is not known. The second
+  had legalised its 126 new cells when this stop came, and was stopped
+  before its detailed route. Whether the router gets past DRT-1231 this
+  way is still not known.
