@@ -390,12 +390,12 @@ standard-cell area without taps.
      - ``top_route_7.rst``
    * - 34
      - top
-     - synthesis to global route by ``make`` on tile run 31's views: chains end on core-clock registers, port clock chains aimed 10 ps before the mean, shift hold to 20 ps, repeaters on wires over 100 um; first pass of the detailed route (42,784 violations), then stopped
-     - -75.5
-     - -1,177
-     - -5.9
+     - synthesis to GDS by ``make`` on tile run 31's views: chains end on core-clock registers, port clock chains aimed 10 ps before the mean, shift hold to 20 ps, repeaters on wires over 100 um; detailed route with no violation, flavour ECO (209 swaps), final, GDS; sign-off in part: crossings, electrical, macros, placement, corners and parasitics pass, slack open (setup -0.7 ps and hold -8.7 ps at sign-off), clocks not judged by the stop (global route: setup -75.5 ps, hold -5.9 ps)
+     - +0.1
      - 0
-     - not run
+     - -8.7
+     - 0
+     - 0 (router; deck not run)
      - 66,804
      - 12,231
      - ``top_route_8.rst``

@@ -165,3 +165,124 @@ database while run 34 was stopped, on 14 threads:
   had legalised its 126 new cells when this stop came, and was stopped
   before its detailed route. Whether the router gets past DRT-1231 this
   way is still not known.
+
+7 Detailed route (run 34)
+=========================
+
+The detailed route ran again from ``build/dxb_top/5_1_grt.odb`` with
+``make final-top TOP_THREADS=14`` on the flow of commit ea99961, whose
+stages are those of commit ec1512e: the commits between changed only the
+buffer ECO trial, outside the chain, and ``make`` judged every stage up
+to global route current and began at the route. It started at 11:19 and ended with no violation at 14:39:
+3 hours 15 minutes in the router (40.2 hours of processor time, 26.8 GB
+at its peak), in eight passes:
+
+====  ==========  ===========
+pass  violations  run 29
+====  ==========  ===========
+0     42,784      42,729
+1     6,936       6,894
+2     5,142       5,152
+3     334         328
+4     19          10
+5     8           3
+6     8           3
+7     0           0
+====  ==========  ===========
+
+The first pass gave the same count as the stopped route of section 5,
+on the same thread count. Wire: 1,031,289 um and 869,556 vias (run 29:
+1,030,113 um and 867,430).
+
+8 ECO and final (run 34)
+========================
+
+The flavour ECO (``flow/lib/eco.tcl``, 14 threads, 42 minutes) read the
+routed database's extraction: setup -41.9 ps at SS (TNS -388.2 ps),
+hold -10.0 ps at FF and one slew miss (run 29: -30.5 ps, -14.2 ps and
+10). The worst setup path was ``tile_cg_open`` into ``u_tile7/cfg_cg_open``,
+as at global route. The clock balance made 4 swaps (setup -45.5 ps,
+hold -11.8 ps); setup repair reached +0.1 ps, five of its first swaps
+being the BUFx16f repeaters on that net; slew repair left no miss; hold
+repair reached -8.7 ps within its 30 minutes. 209 cells changed flavour,
+and no cell was added, removed or moved.
+
+The final stage (6 minutes) reads:
+
+=======================  ===============
+item                     run 34
+=======================  ===============
+setup, SS                +0.1 ps (TNS 0)
+hold, FF                 -8.7 ps
+hold, SS                 +6.5 ps
+logic cells              66,804
+cell area                12,230.5 um2
+flavours R / L / SL      88.0 / 10.4 / 1.6 %
+clock pin slew, SS       60.8 ps
+clock buffers            2,605
+=======================  ===============
+
+Two endpoints miss hold at FF, both chain links: a scan flop's QN into
+the next one's scan input in the forward crossbar,
+``u_xbar_fwd/u_half1/g_relay[3].u_relay/head_request[1]`` into
+``g_entry[1].ctrl_q[15]`` (-8.7 ps, three hold buffers already on it,
+the capture clock 89 ps after the launch's) and ``u_xbar_fwd/u_half0/out_valid[0]``
+into ``g_output[0].item_q[4]`` (-2.6 ps). Each needs a buffer, which the
+flavour ECO cannot add. At SS the tiles' registers stand 15.8 ps before
+to 5.1 ps after the top's register mean, and at FF 26.2 to 43.9 ps
+after it. ``make gds-top`` streamed the GDS with the eight tiles of run
+31 in 38 s, and the README shows the routed picture of run 34.
+
+9 Sign-off in part (run 34)
+===========================
+
+``signoff run signoff/dxb_top.toml --only
+slack,electrical,clocks,corners,parasitics,crossings,macros,placement
+-j 8 --out build/so34`` started at 15:32 on run 34's final database and
+GDS, beside the buffer ECO of section 10, on the pending list of commit
+ea99961 (run 32's rows). By 16:20 it had judged seven of its eight
+checks; ``clocks`` was still in its audit sessions, one for each mode,
+which took about an hour each in run 32's whole run.
+
+===========  ======  ==========================================================
+check        result  items
+===========  ======  ==========================================================
+placement    pass    4 of 4
+crossings    pass    every item; only the pending row of run 32 fails (nothing
+                     under it fails: chain 4 now ends on ``u_regs/cfg_valid``)
+parasitics   pass    3 of 3
+electrical   pass    every item (worst slew 276.9 ps against 320 ps at SS,
+                     ``_46515_/A2``); only the pending row of run 32 fails
+corners      pass    11 of 11
+macros       pass    every item (the tile's LEF now agrees); only the pending
+                     row of run 32 fails
+slack        open    25 of 30: setup func SS -0.7 ps on 1 of 34,400 endpoints
+                     (``slc6_rsp_data[71]`` into ``u_xbar_rsp/u_in6/
+                     head_select[0]``); hold func and shift FF -8.7 ps on 2
+                     endpoints (11.3 ps in all), TT -2.8 ps on 1, the two chain
+                     links of section 8
+clocks       --      not judged by 16:20
+===========  ======  ==========================================================
+
+So three of run 32's open items close on run 34's layout: the scan
+output's crossing, the slew misses (the repeaters on long wires) and
+the tile abstract. The rows for crossings, electrical and macros leave ``signoff/pending``
+and the slack row takes run 34's figures. A partial run is no sign-off:
+DRC, LVS, routing, grid, power, IR drop, the logic checks and the
+constraint checks have not run on run 34's layout.
+
+10 Buffer ECO on run 34 (run 37)
+================================
+
+The buffer ECO (``flow/lib/eco_route.tcl``, outside the chain; 6
+threads, new cells padded one site a side) started at 15:26 on run 34's
+flavour-ECO database and its extraction, beside the sign-off of section
+9. It read hold -8.7 ps at FF and no slew miss, so repair_design added
+nothing; the hold repair found 84 endpoints under its margin and
+inserted 82 hold buffers, for hold +5.0 ps at FF and setup +0.1 ps at
+SS. Legalisation moved no other cell. No touched net still had wires to
+destroy (0 of 168, where run 35 destroyed those of 123): the incremental
+global route rerouted 62 nets (166 in all). The detailed route started
+at 15:33 on all 798,591 guides; by 16:21 its first pass had done 60%
+with 955 violations at 26.6 GB, and no DRT-1231 had been reported, where
+runs 33 and 35 on run 32's database stopped on it 13 to 35 minutes in.
