@@ -283,6 +283,10 @@ inserted 82 hold buffers, for hold +5.0 ps at FF and setup +0.1 ps at
 SS. Legalisation moved no other cell. No touched net still had wires to
 destroy (0 of 168, where run 35 destroyed those of 123): the incremental
 global route rerouted 62 nets (166 in all). The detailed route started
-at 15:33 on all 798,591 guides; by 16:21 its first pass had done 60%
-with 955 violations at 26.6 GB, and no DRT-1231 had been reported, where
-runs 33 and 35 on run 32's database stopped on it 13 to 35 minutes in.
+at 15:33 on all 798,591 guides. Its first pass ended after 62 minutes
+(6.0 hours of processor time, 26.1 GB at its peak) with 1,533
+violations, and no DRT-1231 had been reported, where runs 33 and 35 on
+run 32's database stopped on it 13 to 35 minutes in. Its second pass
+was under way when this stop came, and ended the run; the stage starts
+again from run 34's flavour-ECO database, on more threads, in the next
+session.
