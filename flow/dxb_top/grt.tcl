@@ -79,6 +79,10 @@ write_db $out_dir/5_1_grt_pre_repair.odb
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_func_timing $setup_margin $hold_margin
+# The endpoints that the hold repair left under its margin get delay
+# chains of their own (endpoint_hold.tcl)
+source $block_dir/endpoint_hold.tcl
+repair_endpoint_hold $hold_margin $setup_margin $out_dir/reports/5_1_grt_endpoint_hold.txt
 detailed_placement
 optimize_mirroring
 

@@ -97,7 +97,7 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_scan.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE
 
 $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) flow/dxb_top/grt.tcl \
                         flow/dxb_top/cuts.tcl flow/dxb_top/tile_feeds.tcl flow/dxb_top/trunk_balance.tcl \
-                        flow/dxb_top/func_repair.tcl
+                        flow/dxb_top/func_repair.tcl flow/dxb_top/endpoint_hold.tcl
 	$(TOP_ROAD) -log $(TOP_OUT)/5_1_grt.log flow/dxb_top/grt.tcl
 
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_SESSION) flow/dxb_top/route.tcl
@@ -105,7 +105,7 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_SESSION) flow/dxb_top/route
 
 # Flavour swaps on extracted parasitics, extraction in a session of its own
 $(TOP_OUT)/5_2_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_SESSION) $(TOP_SDC) $(TOP_TREE) \
-                        flow/lib/eco.tcl flow/lib/eco_util.tcl
+                        flow/lib/eco.tcl flow/lib/eco_util.tcl flow/dxb_top/port_setup.tcl
 	ECO_STEP=extract $(TOP_ROAD) -log $(TOP_OUT)/5_2_eco_extract.log flow/lib/eco.tcl
 	ECO_STEP=repair $(TOP_ROAD) -log $(TOP_OUT)/5_2_eco.log flow/lib/eco.tcl
 

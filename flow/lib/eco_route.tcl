@@ -31,7 +31,16 @@
 # 13 minutes into the detailed route: that register (98.982, 135.81 um)
 # has no new cell within 3 um, and its scan input's net (_02266_) was not
 # touched and kept its wires, so the router misses an access point on a
-# pin that the repair did not change.
+# pin that the repair did not change. On run 34's database (run 37, 6
+# threads, one site of padding) it inserted 82 hold buffers (hold -8.7 to
+# +5.0 ps), and the first pass of the detailed route ended after 62
+# minutes with 1,533 violations. Again on 14 threads (run 38), the second
+# pass stopped on DRT-1231 on a scan input; with that net's wires
+# destroyed, the second attempt ended passes with 3,013 and 2,903
+# violations and stopped in its third on two more pins (a scan input and
+# a scan enable); the third attempt had 3,446 violations at 30% of its
+# first pass when it was stopped, 2 hours 17 minutes in. The stage stays
+# outside the chain.
 
 if {[file exists $::env(BLOCK_DIR)/session.tcl]} {
   source $::env(BLOCK_DIR)/session.tcl
