@@ -7,7 +7,7 @@ Dobrich-XBAR runs
 
 Each run of the flow that decided something is listed below, with its
 record. ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of
-tile run 31 (runs 30 and 25 before it) and of top run 32 (run 24, the sign-off of run 23's layout, before it), written by
+tile run 31 (runs 30 and 25 before it) and of top run 34 (runs 32 and 24 before it), written by
 ``signoff run signoff/NAME.toml --record``; later runs are compared with it. Slack is at SS for setup and at FF for hold, in ps. Area is the
 standard-cell area without taps.
 
@@ -390,12 +390,23 @@ standard-cell area without taps.
      - ``top_route_7.rst``
    * - 34
      - top
-     - synthesis to GDS by ``make`` on tile run 31's views: chains end on core-clock registers, port clock chains aimed 10 ps before the mean, shift hold to 20 ps, repeaters on wires over 100 um; detailed route with no violation, flavour ECO (209 swaps), final, GDS; sign-off in part: crossings, electrical, macros, placement, corners and parasitics pass, slack open (setup -0.7 ps and hold -8.7 ps at sign-off), clocks not judged by the stop (global route: setup -75.5 ps, hold -5.9 ps)
+     - synthesis to GDS by ``make`` on tile run 31's views: chains end on core-clock registers, port clock chains aimed 10 ps before the mean, shift hold to 20 ps, repeaters on wires over 100 um; detailed route with no violation, flavour ECO (209 swaps), final, GDS; whole sign-off (SIGNOFF FAIL: 27 passed; clocks failed only on its pending row of run 32, port register skew 33.4 ps; slack open: setup -0.7 ps and hold -8.7 ps at sign-off) (global route: setup -75.5 ps, hold -5.9 ps)
      - +0.1
      - 0
      - -8.7
      - 0
-     - 0 (router; deck not run)
+     - 0
      - 66,804
      - 12,231
+     - ``top_route_8.rst``
+   * - 38
+     - top
+     - buffer ECO on run 34's flavour-ECO database (82 hold buffers, hold +5.0 ps before routing), 14 threads: DRT-1231 on untouched pins in each of three detailed route attempts, violations 1,533 after the first pass and 3,446 in the third attempt; stopped
+     - +0.1
+     - --
+     - +5.0
+     - --
+     - --
+     - --
+     - --
      - ``top_route_8.rst``

@@ -23,16 +23,16 @@ dxb_top,bench_virus_end_ns,2082.14
 dxb_top,bench_virus_start_ns,1139.14
 dxb_top,bench_xbar_fwd_cycles,4
 dxb_top,bench_xbar_rsp_cycles,3
-dxb_top,cell_area_um2,12236.7
+dxb_top,cell_area_um2,12230.5
 dxb_top,core_area_um2,114476
 dxb_top,die_area_um2,115333
-dxb_top,excepted_endpoints,370
+dxb_top,excepted_endpoints,366
 dxb_top,exceptions,14
-dxb_top,hold_slack_ns,-0.008253
+dxb_top,hold_slack_ns,-0.008695
 dxb_top,max_delays_ns,4.943
 dxb_top,period_ns,0.943
-dxb_top,power_mw,102.45
-dxb_top,setup_slack_ns,0.001073
+dxb_top,power_mw,102.258
+dxb_top,setup_slack_ns,-0.000736
 dxb_top,synth_cells,45303
 dxb_top,timed_endpoints,71426
-dxb_top,wire_length_um,1.03011e+06
+dxb_top,wire_length_um,1.03129e+06

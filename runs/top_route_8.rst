@@ -290,3 +290,129 @@ run 32's database stopped on it 13 to 35 minutes in. Its second pass
 was under way when this stop came, and ended the run; the stage starts
 again from run 34's flavour-ECO database, on more threads, in the next
 session.
+
+11 Buffer ECO on run 34, again (run 38)
+=======================================
+
+The buffer ECO of section 10 started again at 17:18 on run 34's
+flavour-ECO database, on 14 threads, with the same script and padding.
+Its repair was the same (82 hold buffers, hold +5.0 ps at FF, no other
+cell moved). From 18:06 it ran at the lowest priority beside the whole
+sign-off of section 12.
+
+=======  ======================================================================
+attempt  detailed route
+=======  ======================================================================
+1        first pass 27 minutes, 1,533 violations; the second pass stopped on
+         DRT-1231 at the scan input of
+         ``u_xbar_rsp/u_half1/g_relay[1].u_relay/g_entry[2].data_q[11]``
+         (its net ``_01212_`` was not touched by the repair)
+2        the script destroyed that net's wires and routed again: passes
+         ended with 3,013 and 2,903 violations; the third pass stopped on
+         DRT-1231 at the scan input of ``u_xbar_rsp/u_in2/g_entry[1].data_q[59]``
+         and the scan enable of ``u_xbar_fwd/u_port4/out_data[62]``
+3        3,446 violations at 30% of the first pass when it was stopped at
+         19:35, 2 hours 17 minutes after the start
+=======  ======================================================================
+
+Each attempt met DRT-1231 on other pins that the repair had not
+touched, and the violations grew from one attempt to the next, so the
+run was stopped as not converging. The stage stays outside the chain.
+Hold on run 34's two chain links is taken up before the detailed route
+instead, at the end of the global route stage (run 39,
+``runs/top_route_9.rst``).
+
+12 Sign-off (run 34)
+====================
+
+The whole sign-off run with ``--record`` (``signoff run
+signoff/dxb_top.toml -j 8 --record``, commit 4680387) started at 18:06
+on run 34's final database and GDS with tile run 31's views and GDS,
+beside run 38 (section 11, at the lowest priority until 19:35) and the
+global route stage of run 39. It took 2 hours 40 minutes; the timing
+audit, one session a mode on one thread, took 52 minutes in the
+functional mode and 44 in the shift mode. It ended::
+
+    SIGNOFF FAIL dxb_top (not signed off): 27 passed; failed: clocks; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+lock, size, design               pass
+structure, bench, coverage       pass
+equiv, rtl, gatesim              pass (20 of 20 gate-level runs)
+mutants                          pass
+placement                        pass
+lvs                              pass (metal and vias traced to the cells' pins)
+drc                              pass, no violation in the 236 of the die's
+                                 1,180 windows that the deck ran on
+parasitics, corners              pass
+crossings                        pass (``scan_out[4]`` no longer takes an APB
+                                 register)
+macros                           pass (the tile's abstract agrees with run 31's
+                                 LEF)
+electrical                       pass: no slew or capacitance miss, worst slew
+                                 276.9 ps at SS against 320 ps
+slack                            open: setup func SS -0.7 ps on 1 of 34,400
+                                 endpoints (``slc6_rsp_data[71]`` into
+                                 ``u_xbar_rsp/u_in6/head_select[0]``); hold
+                                 -8.7 ps at FF in both modes on 2 endpoints
+                                 (11.3 ps in all) and -2.8 ps at TT on 1, the
+                                 chain links of section 8; hold at SS +6.5 ps
+clocks                           every item passes: port register skew 33.4 ps
+                                 at SS against 47.15 ps (run 32: 50.5 ps), 23.2
+                                 ps at TT, 21.0 ps at FF, clock pin slew 52.8 ps
+                                 at TT against 60 ps; the check fails only
+                                 because the ``dxb_top:clocks`` pending row has
+                                 nothing left to cover, and the row is removed
+exceptions, constrained, sdc     pass
+power                            pass, 102.3 mW (TT) at the virus workload
+grid, routing                    pass (0 opens of 68,875 nets, 0 shorts, 0 rule
+                                 violations)
+ir                               pass: VDD 1.348% (9.44 mV), VSS 1.166% (8.16
+                                 mV) against 1.9%
+levels, goals                    pass
+===============================  ==============================================
+
+Of run 32's seven open items, five close on run 34's layout: the scan
+output's crossing, the tile abstract, the slew misses, the port
+register skew and the stale IR row. Slack stays open. The setup miss
+is an input: the SDC counts the slice inputs' budget from a reference
+register that it picks from the clock arrivals that it sees, and
+sign-off's reference stands 2.0 ps later than the final stage's (751.2
+against 749.2 ps at SS), where the same path read +1.3 ps. The
+figures are in ``runs/signoff.csv`` (19 of them).
+
+13 The project's own checks on run 34
+=====================================
+
+- ``scripts/ir_sum.py`` on the top's sign-off of run 34 and the tile's
+  of run 31 (``make ir-sum IR_SUM_OUT=build/ir_sum34``, under a minute)
+  ended ``ir_sum PASS worst 1.348% at top cells VDD (limit 2.4%)``. Each
+  tile instance's sum lies between 0.488% and 0.751% on VDD and between
+  0.382% and 0.721% on VSS; the top's own cells read 1.348% (VDD) and
+  1.166% (VSS). The maps at 1.25 times the power in ``doc/ir_vdd.png``
+  and ``doc/ir_vss.png`` are now this run's.
+- ``scripts/slvt_share.py build/dxb_top/6_final.v
+  build/dxb_tile/6_final.v:8`` ended ``slvt_share: PASS 11.82% SLVT,
+  36231 of 306460 standard cells``.
+- ``make flat-timing FLAT_OUT=build/flat_timing34`` (``scripts/flat_timing.sh``
+  on the netlists and parasitics of the top's sign-off of run 34 and the
+  tile's of run 31; four one-thread sessions, 12 minutes) ended
+  ``flat_timing FAIL func FF: hold WNS -8.7 ps (and 1 more sessions)``:
+
+  =====  ======  =========  =========  ========  =========
+  Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+  =====  ======  =========  =========  ========  =========
+  func   SS      +0.1       0.0        +6.5      0.0
+  func   FF      +212.2     0.0        -8.7      -13.3
+  shift  SS      +4,594.5   0.0        +6.1      0.0
+  shift  FF      +4,756.9   0.0        -8.7      -12.7
+  =====  ======  =========  =========  ========  =========
+
+  At func FF five endpoints miss: the top's two chain links of section
+  8 (-8.7 and -2.6 ps) and three core inputs into the tiles' edge
+  registers, ``core3_wr_data[79]`` into tile 3's write buffer (-1.6 ps),
+  ``core7_cmd_data[4]`` (-0.4 ps) and ``core7_cmd_valid`` (-0.1 ps) into
+  tile 7's fetch queue. Run 32 with the same tile read -8.3 ps on 18
+  endpoints (TNS -38.5 ps), nine of them core inputs down to -6.8 ps.
