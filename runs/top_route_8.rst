@@ -416,3 +416,9 @@ figures are in ``runs/signoff.csv`` (19 of them).
   ``core7_cmd_data[4]`` (-0.4 ps) and ``core7_cmd_valid`` (-0.1 ps) into
   tile 7's fetch queue. Run 32 with the same tile read -8.3 ps on 18
   endpoints (TNS -38.5 ps), nine of them core inputs down to -6.8 ps.
+- ``make scan-shift-top`` (``scripts/scan_shift.sh top`` on run 34's
+  and tile run 31's final netlists, 28 minutes, 4,248 cycles) ended
+  ``scan_shift: PASS dxb_top (build/dxb_top/6_final.v,
+  build/dxb_tile/6_final.v), 16 chains, 63859 scan flops``: 13 chains of
+  3,991 flops inverting and 3 of 3,992 flops not inverting, each with 2
+  lockup latches.
