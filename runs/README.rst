@@ -410,3 +410,14 @@ standard-cell area without taps.
      - --
      - --
      - ``top_route_8.rst``
+   * - 39
+     - top
+     - global route on run 34's tree with an endpoint hold step: first try after the trunk balance with an incremental route (310 buffers, then 1,034 other endpoints under the margin down to -13.8 ps; stopped), second try inside the repair (no endpoint to take; same placement as run 34, a different global route)
+     - -57.8
+     - -1,707.8
+     - -10.7
+     - 0
+     - --
+     - 66,804
+     - 12,231
+     - ``top_route_9.rst``

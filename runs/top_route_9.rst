@@ -57,3 +57,67 @@ same kind of spread after an incremental route was seen in run 29's
 trunk balance and is not explained. The try was stopped in its second
 round, and the step moved into the repair, ahead of the stage's own
 legalisation and second global route (section 2).
+
+4 Second try
+============
+
+The second try (commit 53f4c25, 57 minutes on 12 threads) ran the step
+inside the repair, after the slice inputs' delay chains and ahead of the
+stage's legalisation. Up to the step it again matched run 34 figure for
+figure (hold -3.1 ps at FF). The step found three endpoints under the
+margin, all in the response crossbar's input 5 and all short of setup
+room, and inserted nothing::
+
+    endpoint hold: 0 buffers in front of 0 pins, 3 short of setup room; hold -3.1 ps at FF, setup -1453.6 ps at SS
+
+(the setup figure at that point is the repair's own state, as in run
+34's log, not the stage's result). The chain link into
+``u_xbar_fwd/u_half1/g_relay[3].u_relay/g_entry[1].ctrl_q[15]`` was over
+the margin there. The stage ended:
+
+=======================  ===============  ===============
+item                     run 34           run 39
+=======================  ===============  ===============
+setup, SS                -75.5 ps         -57.8 ps
+setup TNS, SS            -1,177.0 ps      -1,707.8 ps
+hold, FF                 -5.9 ps          -10.7 ps
+hold, SS                 +6.6 ps          +3.4 ps
+global route overflow    0                0
+global route wire        1,186,989 um     1,192,818 um
+global route vias        709,774          714,512
+logic cells              66,804           66,804
+=======================  ===============  ===============
+
+The worst hold endpoint is the same chain link at -10.7 ps, its capture
+clock 96 ps after its launch clock (run 34: 90 ps on the routed
+extraction), with the same three
+hold buffers. The legalisation after the repair wrote the same placement
+as run 34's (legalised HPWL 944,680.8 um in both), yet the second global
+route differs (4,738 more vias), so the same netlist and placement gave
+hold -5.9 ps in run 34 and -10.7 ps here. The only difference in the
+session is the step's timing queries ahead of the legalisation; why they
+change the global route is not known.
+
+So the chain link loses 10 to 16 ps of hold between the repair and the
+end of the stage, and about 4 ps more to the routed extraction, mostly
+in the clock: it crosses from the relay's ungated head register into
+its gated control entry, whose clock comes 90 to 96 ps later. Neither
+place for the step holds that link: before the second global route it
+is still over the margin, and after it the incremental route moved the
+clock branches (section 3). Run 39 is not routed. Its global route
+database and this record are kept; the detailed route on it would
+start from hold -10.7 ps.
+
+5 Next
+======
+
+- The buffer ECO on the routed database repairs the two links (runs 37
+  and 38) but its detailed route does not converge around the untouched
+  pins. The sign-off tool's notes on closing (``signoff help closing``)
+  report that destroying every wire and routing again from the kept
+  guides converged where the incremental route did not; on this top that
+  is a whole detailed route (3 hours 15 minutes on 14 threads), after
+  which the flavour ECO runs again.
+- Or the scan chain avoids links from a relay's ungated register into
+  its gated entries, which needs the chain order to know the clock
+  gates.
