@@ -422,3 +422,50 @@ figures are in ``runs/signoff.csv`` (19 of them).
   build/dxb_tile/6_final.v), 16 chains, 63859 scan flops``: 13 chains of
   3,991 flops inverting and 3 of 3,992 flops not inverting, each with 2
   lockup latches.
+
+14 Flavour ECO with the input setup margin (trial on run 34)
+============================================================
+
+``flow/lib/eco.tcl`` with the top's new ``flow/dxb_top/port_setup.tcl``
+(core and slice inputs met 5 ps inside their budgets, commit 53f4c25)
+ran on run 34's routed database and extraction in a folder of its own
+(10 threads, 42 minutes, its repair step only). It started as run 34's
+did (setup -41.9 ps, hold -10.0 ps, one slew miss) and ended against
+the SDC at setup +0.1 ps at SS and hold -8.7 ps at FF, with 225 cells
+changed in flavour (run 34: 209). A query of the setup of the inputs at
+SS on its database, with the routed extraction:
+
+=======================================================================  ========  ========
+path                                                                     run 34    trial
+=======================================================================  ========  ========
+``slc6_rsp_data[71]`` into ``u_xbar_rsp/u_in6/head_select[0]``           +1.3 ps   +10.0 ps
+worst slice input                                                        +1.3 ps   +6.8 ps
+worst core input (``u_tile6/core_cmd_valid``)                            +12.3 ps  +12.3 ps
+=======================================================================  ========  ========
+
+So every slice input now has the 5 ps (sign-off read that input 2.0 ps
+worse than the flow). Its arrival is the same in both (1,530.85 ps); the
+required time moved by 8.7 ps with the clock cells that the repair
+swapped. The hold repair's 30-minute limit stops it at a point that
+depends on the machine's load, so the swaps differ from run to run. The
+database stays outside ``build/dxb_top``; the chain uses the margin from
+its next ECO stage on.
+
+15 Buffer ECO with every signal net routed again (run 40)
+=========================================================
+
+``flow/lib/eco_route.tcl`` has two new options. ``ECO_HOLD_MARGIN``
+raises the hold repair's margin above the stage's 5 ps; ``ECO_REROUTE=all``
+destroys the wires of every signal net but the clock nets after the
+incremental global route, so that the detailed router routes them all
+from their guides, as the full detailed route of run 34 did, while the
+tree keeps its wires and its arrivals. The margin of 12 ps is the
+stage's 5 ps and the 7 ps by which slack moved in a reroute of that
+kind reported in the sign-off tool's notes on closing.
+
+A first start on 4 threads (21:53) checked the script up to the
+detailed route and was stopped there: the hold repair found 4,403
+endpoints under 12 ps and inserted 939 hold buffers (4,382 new or
+resized cells, no other cell moved), for hold +12.0 ps at FF and setup
++0.3 ps at SS; the wires of 61,539 signal nets were destroyed and those
+of 2,951 clock nets kept. Run 40 started again at 22:09 on 14 threads.

@@ -40,7 +40,8 @@
 # violations and stopped in its third on two more pins (a scan input and
 # a scan enable); the third attempt had 3,446 violations at 30% of its
 # first pass when it was stopped, 2 hours 17 minutes in. The stage stays
-# outside the chain.
+# outside the chain. Run 40 tries ECO_REROUTE=all with ECO_HOLD_MARGIN=12
+# (below).
 
 if {[file exists $::env(BLOCK_DIR)/session.tcl]} {
   source $::env(BLOCK_DIR)/session.tcl
@@ -107,8 +108,11 @@ repair_design -slew_margin 10 -cap_margin 10
 read_sdc_after_tree $sdc_func
 eco_report "after slew repair"
 
+# ECO_HOLD_MARGIN (ps) raises the margin above the stage's, to leave room
+# for what a detailed route of every net changes (ECO_REROUTE below)
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $hold_margin}]
 step repair_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 eco_report "after hold repair"
 
 # ----------------------------------------------------------------------------
@@ -185,6 +189,32 @@ dict for {id net} $touched {
 }
 puts "eco route: wires of $destroyed of [dict size $touched] touched nets destroyed"
 global_route -end_incremental -verbose
+# ECO_REROUTE=all: the wires of every signal net but the clock nets are
+# destroyed and the detailed router routes them again from their kept
+# guides; the clock nets keep their wires, so that the tree's arrivals
+# stay as the repair saw them. On run 34's database the incremental
+# detailed route met DRT-1231 on untouched pins in each of three attempts
+# (run 38); a full detailed route of that database had converged (run
+# 34, 3 hours 15 minutes on 14 threads).
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  set cleared 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  puts "eco route: wires of $cleared signal nets destroyed, $kept clock nets kept"
+  if {$kept == 0} {
+    stage_fail "no net is marked as a clock, so the tree's wires would be routed again too"
+  }
+}
 # The database ahead of the detailed route, to look into its failures
 write_db [file rootname $out_db]_placed.odb
 
