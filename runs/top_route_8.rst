@@ -469,3 +469,10 @@ endpoints under 12 ps and inserted 939 hold buffers (4,382 new or
 resized cells, no other cell moved), for hold +12.0 ps at FF and setup
 +0.3 ps at SS; the wires of 61,539 signal nets were destroyed and those
 of 2,951 clock nets kept. Run 40 started again at 22:09 on 14 threads.
+
+The detailed route of run 40 started at 22:23. Its first pass ended
+after 36 minutes (7.7 hours of processor time, 28.0 GB at its peak)
+with 44,878 violations and no DRT-1231 (run 34's full route: 42,784
+after 45 minutes). Its second pass was under way when this stop came,
+and ended the run; it starts again from run 34's flavour-ECO database
+in the next session.
