@@ -7,7 +7,7 @@ Dobrich-XBAR runs
 
 Each run of the flow that decided something is listed below, with its
 record. ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of
-tile run 31 (runs 30 and 25 before it) and of top run 34 (runs 32 and 24 before it), written by
+tile run 42 (runs 41, 31, 30 and 25 before it) and of top run 34 (runs 32 and 24 before it), written by
 ``signoff run signoff/NAME.toml --record``; later runs are compared with it. Slack is at SS for setup and at FF for hold, in ps. Area is the
 standard-cell area without taps.
 
@@ -421,3 +421,36 @@ standard-cell area without taps.
      - 66,804
      - 12,231
      - ``top_route_9.rst``
+   * - 40
+     - top
+     - buffer ECO on run 34's flavour-ECO database with a 12 ps hold margin (939 hold buffers, hold +12.0 ps before routing) and every signal net routed again from its guides: 44,878 violations after the first detailed route pass, ended by a stop in its second pass
+     - --
+     - --
+     - +12.0
+     - --
+     - --
+     - --
+     - --
+     - ``top_route_8.rst``
+   * - 41
+     - tile
+     - synthesis to GDS by ``make tile`` (10 threads) on an empty build folder, a rebuild of run 31; whole sign-off (SIGNOFF PASS: 27 passed); at the peak load ``reads`` and ``writes`` fail the IR limit (0.512%, 0.528%)
+     - +0.3
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - --
+     - 4,696
+     - ``peak_load_1.rst``
+   * - 42
+     - tile
+     - floorplan to GDS by ``make tile`` (14 threads) with M5 straps over the whole core; whole sign-off (SIGNOFF PASS: 27 passed, figures recorded); IR at the peak load 0.344% to 0.368% over the three vectors
+     - +0.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 29,880
+     - 4,687
+     - ``peak_load_1.rst``

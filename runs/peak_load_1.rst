@@ -76,19 +76,102 @@ x = 60.97 um, so the cells between it and the core's east edge at
 Run 42 gives the extra M5 straps (offset 3.0 um, pitch 5.4 um) the whole
 core width (``flow/dxb_tile/floorplan.tcl``), which adds one strap pair
 at x = 63.48 um. No cell is then more than 1.35 um of rail from a strap.
-``make tile`` (14 threads) built it from the floorplan.
-Its detailed route ended with no violation, and its flavour ECO,
-final stage, GDS and views were written. Its ``signoff`` run and the
-three vectors' power and IR checks have not been run yet, so the tile's
-drop under the peak load with the new straps is not known.
+``make tile`` (14 threads, flow of commit 1c0c278) built it from the
+floorplan. Its detailed route ended with no violation, and its flavour
+ECO, final stage, GDS and views were written.
 
-4 Top
-=====
+Its whole ``signoff`` run (``signoff run signoff/dxb_tile.toml -j 4
+--record``, commit 1c0c278) ended ``SIGNOFF PASS dxb_tile: 27 passed``,
+and its figures replace run 41's in ``runs/signoff.csv``: setup +0.4 ps
+(``u_agen/u_a3_cmd`` to ``u_agen/u_r4_addr``), hold +1.75 ps (a scan
+shift link in the fetch queue), cell area 4,687.3 um2. The two other
+vectors ran from worktrees of the same commit whose testbench default
+names them (``--only power,ir``), on the same layout.
+
+==========  ========  ==========  ==========  =============================================
+Vector      Power     VDD drop    VSS drop    Worst cell (VDD)
+==========  ========  ==========  ==========  =============================================
+``reads``   15.43 mW  0.368%      0.338%      ``clkbuf_0_u_rob/g_entry[0].u_data/gated_clk``
+``writes``  13.15 mW  0.344%      0.322%      ``clkbuf_0_u_rob/g_entry[0].u_data/gated_clk``
+``mixed``   15.17 mW  0.365%      0.341%      ``clkbuf_0_u_rob/g_entry[0].u_data/gated_clk``
+==========  ========  ==========  ==========  =============================================
+
+All three pass the tile's limit of 0.5%. The worst drop moved from the
+write buffer on the east edge (0.494% to 0.528% in run 41) to a clock
+buffer of the reorder buffer at (45.63, 53.73), and fell by about 0.15
+points. The power is that of run 41 within 0.2%. ``reads`` is the
+heaviest vector for power and drop, ``mixed`` the one that the whole run
+signs off (the testbench default); the two others are within 0.01 points
+of it. The routed picture is ``doc/dxb_tile_routed.png``.
+
+4 Top grid
+==========
 
 The top has not been laid out under the peak load. From the tile's
 figures, the window alone raises the power about 1.8 times, so the top's
-total (102.3 mW in run 34, averaged over the whole run) is estimated near
-200 mW. At run 34's drop of 1.348% per 102.3 mW, the grid as it is would
-read about 2.6% against 1.9%, so the top's grid must change before it is
-laid out again. This is an estimate, not a run. A placement-stage
-comparison of grid variants was started and has not reported.
+total (102.3 mW in run 34, averaged over the whole run) was estimated
+near 200 mW, and at run 34's drop of 1.348% per 102.3 mW the grid as it
+was would read about 2.6% against 1.9%.
+
+Grid variants were compared on a placed top (``make place-top`` on the
+flow of commit 251b3d6 with tile run 41's views, 2 and 3 threads) with
+``flow/dxb_top/grid_trial.tcl``. It builds the grid again from
+``flow/dxb_top/pdn.tcl`` with the settings given, gives every cell the
+timer's power at a uniform activity of 0.2 (SS) and every tile 15.2 mW,
+and solves VDD and VSS from the bump points. Each variant ran twice, the
+second time with ``GRID_TILE_MW=0``, so that
+``flow/dxb_top/grid_trial_scale.py`` gives the drop with the top's own
+cells' power (30.8 mW in the trial) scaled by a weight ``w``. Two faults
+of the trial script were mended first: the placement's repair buffers
+(5,422) have no supply pins until the scan stage, so the trial now runs
+``global_connect``, and VSS is solved as well as VDD.
+
+The weight was read from run 34. Its top cells drew 36.2 mW (102.3 mW
+less eight tiles at 8.26 mW), ``w`` = 1.18, at which the trial puts the
+worst VDD drop of the grid as it was at 9.19 mV; sign-off read 9.44 mV,
+1.03 times as much (the trial's tiles at 15.2 mW rather than 8.26 mW
+add under 0.4 mV there). VSS does not agree: the trial reads 13.41 mV,
+sign-off read 8.16 mV, and the trial's worst VSS cell sits on the rail
+of the fault described below, which run 34's placement may not have
+loaded as heavily; the VSS figures below are therefore less sure than
+the VDD figures. Under the peak load the top's own power is estimated
+from run 34's at 1.8 times (the window, as in the tile) and 1.26 times
+(the toggle rate of ``mixed`` over the old vector), ``w`` = 2.65, and up
+to ``w`` = 3 for ``reads``, which doubles the response traffic. This is
+an estimate, not a sign-off figure.
+
+The worst drop among the top's own cells, at ``w`` = 2.65 and 3:
+
+=============================================  ===============  ===============  ===============
+Grid                                           VDD (2.65 / 3)   VSS (2.65 / 3)   Global route
+=============================================  ===============  ===============  ===============
+as it was (M5 every 12 um, halo of 2 rows)     2.88% / 3.25%    4.19% / 4.73%    no overflow
+M5 every 6 um, halo of 1 row                   1.90% / 2.14%    1.80% / 2.04%    no overflow, +0.09% wire
+M5 every 6 um, M6 every 5.4 um, halo 1 row     1.65% / 1.86%    1.48% / 1.67%    no overflow, +0.24% wire
+M5 every 4 um, M6 every 5.4 um, halo 1 row     1.18% / 1.33%    1.15% / 1.30%    no overflow, +2.24% wire
+M5 every 3 um, halo of 1 row                   1.25% / 1.41%    1.24% / 1.41%    no overflow, +0.31% wire
+=============================================  ===============  ===============  ===============
+
+The global routes are ``flow/dxb_top/grid_route_trial.tcl`` with 30
+congestion iterations and pin access (``GRID_ITERATIONS=30``), as the
+flow's global route stage runs them. Without the iterations, the grid
+as it was and the 3 um pitch both read about 74,000 overflows, so a
+first-pass figure does not judge a variant.
+
+The worst VSS drop of the grid as it was came from a fault: the ground
+rail of the strip's first row lies at y = 125.28 um, on the edge of the
+tiles' two-row placement halo, where the tile grid's halo of two rows
+left it without a via to M5. A grid halo of one row above the tile mends
+it. The worst VDD cell of every variant is a clock gate of the forward
+crossbar's relays (``u_xbar_fwd/u_half0/g_relay[4]``, at 267.84,
+141.75), fed over the thin M1 and M2 rails to the nearest M5 pair; the
+tiles' own drop at their pins stays 0.81% to 0.83% in every variant.
+
+``flow/dxb_top/pdn.tcl`` now has M5 pairs every 3 um (a twenty-fourth of
+the tile pitch, one still in the middle of each channel) and the tile
+grid's halo of one row above the tile. The 4 um pitch with M6 every
+5.4 um reads a little lower but routes 2.2% more wire. Top run 43
+builds the top with it from synthesis (``make grt-top TOP_THREADS=12``,
+tile run 42's views); two starts with the 6 um variants were stopped
+in their placement and clock tree stages when the trials above
+reported.

@@ -35,17 +35,24 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 pairs every 12 um, a sixth of the tile pitch, with one pair in the
-# middle of every channel. Those pairs run unbroken from the south port strip
-# to the crossbar strip and feed the rails of both.
+# M5 pairs every 3 um, a twenty-fourth of the tile pitch, with one pair in
+# the middle of every channel. Those pairs run unbroken from the south port
+# strip to the crossbar strip and feed the rails of both. The strip's cells
+# reach a strap over at most 1.5 um of M1 rail. Under the peak load, a grid
+# trial on the placed top (uniform activity, the top's own cells' power
+# scaled to the load) put the worst VDD drop among those cells at about
+# 2.9% with pairs every 12 um, 1.9% every 6 um, 1.65% every 6 um with M6
+# pairs 5.4 um apart, and 1.25% every 3 um, whose global route had no
+# overflow and 0.3% more wire.
+set m5_pitch     3.0
 set m5_pair      0.312
 set channel_mid  [expr {$tile_x0 + $tile_width + $channel / 2}]
-set m5_offset    [expr {fmod($channel_mid - $m5_pair / 2 - $core_west, 12.0)}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 12.0 -offset $m5_offset
+set m5_offset    [expr {fmod($channel_mid - $m5_pair / 2 - $core_west, $m5_pitch)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 
 # M6 and M7 carry the strip's own current up to M8. M6 runs along the strip
-# beside about 1,500 signal tracks, so its pairs stay 10.8 um apart; the
-# last pair lies within 10.8 um of the strip's north edge. With the last
+# beside about 1,500 signal tracks, so its pairs stay 10.8 um apart. The
+# last pair lies within one pitch of the strip's north edge. With the last
 # pair 14 um short of the edge and M7 pairs every 12 um, the slice regions
 # along the north edge were fed through 14 um of M5 alone, and sign-off's
 # VDD drop there was 2.00% against 1.9% (run 27). On run 27's layout, with
@@ -54,9 +61,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 12.0 -offs
 # pair, 2.48% with M5 and M7 pairs every 6 um, 2.34% with this pair and M7
 # every 6 um (kept: M7 carried 0.1% of the signal wires in run 28's global
 # route), and 1.45% with all three.
+set m6_pitch  10.8
 set m6_first  [expr {ceil(($strip_bottom + $tile_halo_y - $core_south) / $row_height) * $row_height + 1.593}]
-set m6_straps [expr {int(ceil(($strip_top - $core_south - $m6_first - 0.672) / 10.8))}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_first \
+set m6_straps [expr {int(ceil(($strip_top - $core_south - $m6_first - 0.672) / $m6_pitch))}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_first \
   -number_of_straps $m6_straps
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 6.0 -offset [expr {fmod($m5_offset, 6.0)}]
 
@@ -100,10 +108,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M7 straps at the same place in every tile, VDD and VSS 2.7 um apart, land
 # on the tile's M6 supply pins. Only the bump offset differs between copies.
-# Below the tile the halo is one row, so that the core grid's M5 and M7
-# stubs reach the south strip's M6 pair and the M8 straps over it.
+# The grid's halo is one row below and above the tile. Below, the core
+# grid's M5 and M7 stubs then reach the south strip's M6 pair and the M8
+# straps over it. Above, the ground rail of the strip's first row lies on
+# the edge of the two-row placement halo. A grid halo of two rows left that
+# rail without a via to M5, fed along up to 33 um of rail from the channels.
+set tile_grid_north $row_height
 define_pdn_grid -macro -cells $tile_master -name tile -voltage_domains CORE \
-  -halo [list $tile_halo_x $row_height $tile_halo_x $tile_halo_y]
+  -halo [list $tile_halo_x $row_height $tile_halo_x $tile_grid_north]
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}
