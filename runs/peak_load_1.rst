@@ -172,6 +172,10 @@ the tile pitch, one still in the middle of each channel) and the tile
 grid's halo of one row above the tile. The 4 um pitch with M6 every
 5.4 um reads a little lower but routes 2.2% more wire. Top run 43
 builds the top with it from synthesis (``make grt-top TOP_THREADS=12``,
-tile run 42's views); two starts with the 6 um variants were stopped
-in their placement and clock tree stages when the trials above
-reported.
+tile run 42's views, flow of commit bfaaca7); two starts with the 6 um
+variants were stopped in their placement and clock tree stages when the
+trials above reported. The same trial on run 43's own placement, with
+the grid that its floorplan stage built (no settings), reads the 3 um
+row of the table to the hundredth of a millivolt (VDD 8.79 mV, VSS
+8.70 mV at ``w`` = 2.65), so the flow's grid and placement give the
+trial's figures.
