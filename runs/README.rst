@@ -454,3 +454,14 @@ standard-cell area without taps.
      - 29,880
      - 4,687
      - ``peak_load_1.rst``
+   * - 43
+     - top
+     - synthesis to the end of the global route stage by ``make grt-top`` (12 threads) on tile run 42's views, M5 pairs every 3 um for the peak load: global route without overflow, 5,977 hold buffers in the repair, tile taps spread over 116 ps at SS after global route; not routed
+     - -194.4
+     - -98,407.5
+     - -66.3
+     - 0
+     - --
+     - 71,876
+     - 12,613
+     - ``peak_load_1.rst``

@@ -179,3 +179,77 @@ the grid that its floorplan stage built (no settings), reads the 3 um
 row of the table to the hundredth of a millivolt (VDD 8.79 mV, VSS
 8.70 mV at ``w`` = 2.65), so the flow's grid and placement give the
 trial's figures.
+
+5 Top run 43, to global route
+=============================
+
+Run 43 (``make grt-top TOP_THREADS=12``, flow of commit bfaaca7, tile run
+42's views) built the top with the 3 um grid from synthesis to the end of
+the global route stage: the floorplan at 17:07, the global route stage
+from 17:27 to 19:46, 2 hours 2 minutes of it in the repair. Its global
+route had no overflow (1,205,632 um of wire; 1,224,555 um after the
+repair). The stage ended far from run 34's:
+
+=======================  ================  ================
+item                     run 34            run 43
+=======================  ================  ================
+setup, SS                -75.5 ps          -194.4 ps
+setup TNS, SS            -1,177.0 ps       -98,407.5 ps
+hold, FF                 -5.9 ps           -66.3 ps
+hold buffers (repair)    1,441             5,977
+logic cells              66,804            71,876
+=======================  ================  ================
+
+Before the hold repair, hold read -94.2 ps at FF. The resizer's three
+rounds put in 5,922, 51 and 4 buffers and left -60.6 ps, and the endpoint
+step put 262 buffers in front of 225 pins and found 506 pins short of
+setup room. The worst hold endpoint is ``slc3_rsp_data[71]`` into
+``u_xbar_rsp/u_in3/g_entry[2].dest_q[2]`` (-66.3 ps): the input's
+reference register is clocked at 538.5 ps at FF, the capture register at
+646.9 ps. The chain link of runs 32 to 39 (``head_request[1]`` into
+``g_entry[1].ctrl_q[15]`` in the forward crossbar's relay 3) reads a
+capture clock 151 ps after its launch clock at FF (run 34: 89 ps).
+
+The clock moved. At the end of the clock tree stage, on placement
+parasitics, the tiles' clock pins stood 12.9 ps before to 4.7 ps after
+the top's register mean at SS and the eight taps within 6.3 ps. At the
+end of the global route stage the taps spread over 116 ps at SS (614.7 to
+730.8 ps, taps 6 and 7 earliest) and the tiles over 136 ps (571.2 to
+706.8 ps), 110.0 ps before to 25.5 ps after the register mean. The trunk
+balance step has no rounds (``flow/dxb_top/trunk_balance.tcl``), so
+nothing corrected it.
+
+To separate the grid from the rest, ``flow/dxb_top/clock_route_trial.tcl``
+took run 43's clock tree database, built each grid on it, and ran the
+flow's global route without any repair (7 threads each):
+
+=======================================  ===========  ==========  ==========  =========
+Grid                                     Register     Tile taps   Hold, FF    Wire
+                                         mean, SS     spread, SS
+=======================================  ===========  ==========  ==========  =========
+as it was (M5 12 um, halo of 2 rows)     858.9 ps     50.9 ps     -39.0 ps    1,188,401
+M5 6 um, halo 1 row                      912.0 ps     56.1 ps     -54.8 ps    1,198,332
+M5 6 um, M6 5.4 um, halo 1 row           934.2 ps     113.1 ps    -75.5 ps    1,204,615
+M5 3 um, halo 1 row (run 43)             972.7 ps     77.4 ps     -54.8 ps    1,197,303
+=======================================  ===========  ==========  ==========  =========
+
+On placement parasitics every variant reads a register mean of 938.9 ps.
+Every denser grid lengthens the clock on the global route's parasitics
+(by 53 to 114 ps at the register mean) and worsens hold before any repair
+by 16 to 37 ps, and the spread of the tile taps follows the shape of the
+trunk's route, which the grid changes. The clock tree stage balances on
+placement parasitics and cannot see it. So the grid that the peak load
+needs takes the top's clock out of balance, and the flow has no step
+that balances the trunk on routed parasitics (its last version moved
+pins that it had not touched, runs 28 and 29).
+
+Run 43 is not routed: its detailed route would start from setup
+-194.4 ps and hold -66.3 ps, and would not end within this stop. Its
+global route database is kept in the build folder. Next:
+
+- a trunk that the grid cannot bend: the trunk nets routed first on M7
+  (or with a non-default rule), or their routes fixed before the rest,
+  and the clock tree stage given the trunk's routed delay;
+- then the 3 um grid again, judged at global route on its clock
+  figures, setup, hold and hold buffers against run 34's, before a
+  detailed route.
