@@ -14,6 +14,8 @@
 #   BLOCK_DIR=flow/dxb_top OUT_DIR=DIR THREADS=7 TILE_VIEWS=build/dxb_tile/views \
 #   GRID_DB=build/dxb_top/4_cts.odb GRID_SETTINGS="m5_pitch 12.0" \
 #   openroad -exit -no_init -no_splash -threads 7 flow/dxb_top/clock_route_trial.tcl
+#
+# MIN_CLOCK_LAYER (for example M6) moves the clock's lowest routing layer.
 
 source $::env(BLOCK_DIR)/session.tcl
 source flow/lib/tree_report.tcl
@@ -45,6 +47,10 @@ if {[info exists ::env(GRID_SETTINGS)]} {
 
 
 timing_setup
+# MIN_CLOCK_LAYER moves the clock's lowest routing layer
+if {[info exists ::env(MIN_CLOCK_LAYER)]} {
+  set min_clock_layer $::env(MIN_CLOCK_LAYER)
+}
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
