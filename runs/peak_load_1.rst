@@ -244,11 +244,11 @@ that balances the trunk on routed parasitics (its last version moved
 pins that it had not touched, runs 28 and 29).
 
 The same trial with every clock net kept to M6 and M7
-(``MIN_CLOCK_LAYER=M6``), on the grid as it was and on the 3 um grid,
-still had overflow after the 30 congestion iterations (the router
-dropped the clock's non-default rule on some nets to reduce it) and was
-stopped in its second round of iterations: the leaf nets cannot all
-climb to M6, so only the trunk can be moved up.
+(``MIN_CLOCK_LAYER=M6``) did not converge. On the grid as it was it
+still had overflow after 30 congestion iterations, dropped the clock's
+non-default rule on some nets to reduce it, and was stopped in a second
+round of iterations; on the 3 um grid it was stopped after 23 iterations.
+The leaf nets cannot all climb to M6, so only the trunk can be moved up.
 
 Run 43 is not routed: its detailed route would start from setup
 -194.4 ps and hold -66.3 ps, and would not end within this stop. Its
