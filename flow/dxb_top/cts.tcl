@@ -33,14 +33,17 @@ proc column_x {column} {
   expr {$tile_x0 + $column * $tile_pitch + $tile_width / 2}
 }
 
-proc trunk_buffer {name x input} {
+proc trunk_buffer {name x input {y ""}} {
   global block trunk_master trunk_y
+  if {$y eq ""} {
+    set y $trunk_y
+  }
   set buffer [odb::dbInst_create $block $trunk_master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
-  $buffer setLocation [dbu $x] [dbu $trunk_y]
+  $buffer setLocation [dbu $x] [dbu $y]
   $buffer setPlacementStatus PLACED
   return $output
 }
@@ -55,21 +58,45 @@ proc trunk_driver {net} {
   stage_fail "no trunk buffer drives [$net getName]"
 }
 
+# Wire from a buffer at x_from to the point x_to on the trunk's line, cut
+# into equal segments no longer than trunk_segment by repeaters. Returns
+# the net that reaches x_to. Branches of one level have the same length, so
+# they get the same number of repeaters.
+proc trunk_run {name x_from x_to input} {
+  global trunk_segment
+  set count [expr {max(1, int(ceil(abs($x_to - $x_from) / $trunk_segment - 1e-6)))}]
+  set net $input
+  for {set k 1} {$k < $count} {incr k} {
+    set x [expr {$x_from + ($x_to - $x_from) * $k / double($count)}]
+    set net [trunk_buffer ${name}_r$k $x $net]
+  }
+  return $net
+}
+
 # A buffer midway between the first and last column it serves drives one
-# buffer for each half of them, down to one tap over every column. Every
-# branch of one level has the same length, so the taps are balanced.
-proc split_trunk {input first last} {
-  global taps
+# branch for each half of them, down to one column net over every column.
+# Every branch of one level has the same length and the same repeaters, so
+# the columns are balanced. On each column net stand the tile's own clock
+# buffer and the tap, which is trunk_tap_depth buffers deep, so that the
+# tile's own tree stands in for the tap's buffers, the tap's tree and its
+# clock gates, and its registers are clocked with the top's.
+proc split_trunk {input x_input first last} {
+  global taps column_nets trunk_tap_depth
   set x [expr {([column_x $first] + [column_x $last]) / 2}]
   if {$first == $last} {
-    set delayed [trunk_buffer clock_tap_${first}_delay $x $input]
-    dict set taps $first [trunk_buffer clock_tap_$first $x $delayed]
+    set net [trunk_run clock_column_$first $x_input $x $input]
+    dict set column_nets $first $net
+    for {set k 1} {$k < $trunk_tap_depth} {incr k} {
+      set net [trunk_buffer clock_tap_${first}_delay[expr {$k > 1 ? $k : ""}] $x $net]
+    }
+    dict set taps $first [trunk_buffer clock_tap_$first $x $net]
     return
   }
-  set output [trunk_buffer clock_trunk_${first}_$last $x $input]
+  set net [trunk_run clock_trunk_${first}_$last $x_input $x $input]
+  set output [trunk_buffer clock_trunk_${first}_$last $x $net]
   set middle [expr {($first + $last) / 2}]
-  split_trunk $output $first $middle
-  split_trunk $output [expr {$middle + 1}] $last
+  split_trunk $output $x $first $middle
+  split_trunk $output $x [expr {$middle + 1}] $last
 }
 
 # Every sink of the clock port moves to the tap over its column
@@ -81,15 +108,13 @@ foreach x $trunk_repeaters {
   set net [trunk_buffer clock_trunk_repeater_[expr {int($x)}] $x $net]
 }
 set taps {}
-split_trunk $net 0 7
+set column_nets {}
+split_trunk $net [lindex $trunk_repeaters end] 0 7
 
-# Each tile's clk pin gets a buffer of its own on the trunk net one level
-# above its column's tap, which is two buffers deep, so that the tile's own
-# tree stands in for the tap, the tap's tree and its clock gates, and its
-# registers are clocked with the top's. As a macro sink below the tap the
-# pin was clocked about 200 ps late, on a buffer beside the tap 87 ps late,
-# and on a buffer one level up with a tap of one buffer 30 to 50 ps late at
-# SS and 60 to 75 ps late at FF.
+# Each tile's clk pin gets a buffer of its own on its column net, beside
+# the tap's first buffer and just above the tile, so that the column net
+# (a clock net between buffers, routed on the clock's layers) carries the
+# way down to the tile and the buffer's own net to the pin is short
 foreach iterm $sinks {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
@@ -97,9 +122,8 @@ foreach iterm $sinks {
   set column [expr {max(0, min(7, $column))}]
   $iterm disconnect
   if {[[$inst getMaster] isBlock]} {
-    set parent [$block findInst [trunk_driver [[[$block findInst clock_tap_${column}_delay] findITerm A] getNet]]]
-    set feed [[$parent findITerm A] getNet]
-    $iterm connect [trunk_buffer clock_tile_$column [column_x $column] $feed]
+    $iterm connect [trunk_buffer clock_tile_$column [column_x $column] [dict get $column_nets $column] \
+      [expr {$strip_bottom + $tile_halo_y}]]
   } else {
     $iterm connect [dict get $taps $column]
   }

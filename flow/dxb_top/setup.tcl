@@ -116,6 +116,19 @@ set max_slvt_share 0.28
 set clock_wire_layer  M5
 set trunk_buffer      BUFx16f_ASAP7_75t_R
 set trunk_repeaters   {100 200}
+# Longest wire (um) between two trunk buffers along the strip. With runs of
+# up to 144 um between buffers, the global route bent the trunk's nets
+# around the crossbar's congestion onto M2 and M3, and the taps, balanced
+# within 6.3 ps on placement parasitics, spread over 77 ps at SS after it
+# (run 43's tree with M5 pairs every 3 um); cut to 24 um, they spread over
+# 9.9 ps on the same grid and placement (runs record of the peak load,
+# section 6)
+set trunk_segment     24
+# Buffers from a column net to its tap's output. The tile's clock buffer
+# stands beside the first; with two, the tiles' clocks came 42 to 47 ps
+# after the top's register mean at SS on placement parasitics, with four
+# 12 to 17 ps before it (and 20 to 24 ps after it at FF)
+set trunk_tap_depth   4
 set apb_clock_mux     u_apb_clock_mux/u_mux
 # Farthest a register may stand from its leaf buffer after the tree
 set clock_sink_max_distance 25
