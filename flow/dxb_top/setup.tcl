@@ -121,13 +121,16 @@ set trunk_repeaters   {100 200}
 # around the crossbar's congestion onto M2 and M3, and the taps, balanced
 # within 6.3 ps on placement parasitics, spread over 77 ps at SS after it
 # (run 43's tree with M5 pairs every 3 um); cut to 24 um, they spread over
-# 9.9 ps on the same grid and placement (runs record of the peak load,
-# section 6)
-set trunk_segment     24
+# 9.9 ps on the same grid and placement. Each repeater adds about 20 ps at
+# SS to every register's clock, and the port budgets count from the mean
+# arrival, so the derated latency costs the ports slack: with 24 um the
+# clock tree stage ended at setup -26.5 ps and hold -43.6 ps, with 36 um at
+# -12.2 ps and +1.7 ps (runs record of the peak load, section 6)
+set trunk_segment     36
 # Buffers from a column net to its tap's output. The tile's clock buffer
 # stands beside the first; with two, the tiles' clocks came 42 to 47 ps
 # after the top's register mean at SS on placement parasitics, with four
-# 12 to 17 ps before it (and 20 to 24 ps after it at FF)
+# 13 to 18 ps before it (and 20 to 23 ps after it at FF)
 set trunk_tap_depth   4
 set apb_clock_mux     u_apb_clock_mux/u_mux
 # Farthest a register may stand from its leaf buffer after the tree
