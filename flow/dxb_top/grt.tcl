@@ -58,6 +58,15 @@ report_cuts $out_dir/reports/5_1_cuts.txt
 estimate_parasitics -global_routing
 read_sdc_after_tree $sdc_func
 
+# The trunk's early taps and tiles get delay on this route's parasitics
+# before the repair sees the clock (trunk_balance.tcl), and once more after
+# the route that follows the repair
+step trunk_balance_first
+source $block_dir/trunk_balance.tcl
+balance_trunk $out_dir/reports/5_1_grt_trunk_balance_first.txt $trunk_balance_buffer \
+  $trunk_balance_step $trunk_balance_rounds first_
+read_sdc_after_tree $sdc_func
+
 # ----------------------------------------------------------------------------
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
@@ -93,12 +102,11 @@ report_cuts $out_dir/reports/5_1_cuts_repair.txt
 estimate_parasitics -global_routing
 read_func_sdc_after_tree
 
-# The trunk's early branches get delay on this route's parasitics
-# (trunk_balance.tcl), and the touched nets are routed again incrementally
+# The trunk's early taps and tiles get delay again on this route's
+# parasitics, and the touched nets are routed again incrementally
 step trunk_balance
-source $block_dir/trunk_balance.tcl
 balance_trunk $out_dir/reports/5_1_grt_trunk_balance.txt $trunk_balance_buffer \
-  $trunk_balance_step $trunk_balance_rounds
+  $trunk_balance_step $trunk_balance_rounds second_
 read_func_sdc_after_tree
 check_placement -verbose
 

@@ -152,11 +152,8 @@ set min_clock_layer   M4
 # (ps at SS), then as many as their measured delay calls for
 set trunk_balance_buffer {tap BUFx4_ASAP7_75t_R tile BUFx12f_ASAP7_75t_R}
 set trunk_balance_step   18
-# Off: in run 29 both versions of the step spread the taps and tiles more
-# than they found them, since pins that got no buffer moved too ("Run
-# record: top grid, trunk balance and port hold, run 29", section 9); the
-# step still writes its report of the arrivals
-set trunk_balance_rounds 0
+# Rounds of the step after each global route of the stage
+set trunk_balance_rounds 3
 # The same groups on the routed database's extracted parasitics, balanced by
 # flavour in the ECO (eco_util.tcl) to within this tolerance (ps at SS)
 set eco_clock_groups [dict create \

@@ -2,31 +2,27 @@
 # trunk_balance.tcl : delay on the trunk's early branches after global route
 # ============================================================================
 
-# The trunk's nets each reach six sinks over 216 um, and the delay to one
-# sink follows the shape of the route. In run 28 the net into the east half
-# came back from the second global route 20 um out of line, partly on M2
-# and M3, and taps 4 to 7 stood 22 to 55 ps after taps 0 to 3 at SS; the
-# forward relays between the halves missed setup by 114 ps. The tiles' clock
-# buffers, on the same nets, spread over 78 ps.
+# Every global route gives the trunk's nets other shapes, and with them
+# other delays. Cut into runs of at most 36 um (cts.tcl), the trunk still
+# came out of run 44's first global route with columns 4 and 5 about 28 ps
+# after the others at SS, and out of its second with the east half 27 ps
+# before the west.
 #
 # This step reads the arrival at SS on the global route's parasitics at
-# the inputs of the eight taps (behind their delay buffers) and at the
-# eight tiles' clk pins. Each group is balanced to its latest pin, with
+# the inputs of the eight taps (the last of their delay buffers) and at
+# the eight tiles' clk pins. Each group is balanced to its latest pin, with
 # buffers in front of the early pins (balance_trunk), and each round is
-# routed again incrementally. Each pin hangs alone on the net of its own
-# trunk buffer, so the buffers go on those nets, next to that trunk buffer,
-# and no net with other sinks gains or loses a pin. The trunk's buffers are
-# locked while the new ones are legalised, so the shared trunk nets are not
-# routed again and keep the shapes that were measured. (A first version put
-# the buffers in front of the tap delay buffers and the tiles' clock
-# buffers, on the shared nets: in run 29 each round routed those nets
-# again, and the taps' spread at SS grew from 17 to 52 ps.) Every arrival
+# routed again incrementally. Each of these pins hangs alone on the net of
+# the buffer before it, so the new buffers go on those nets, and no net
+# with other sinks gains or loses a pin. The trunk's buffers are locked
+# while the new ones are legalised, so the shared trunk nets are not
+# routed again and keep the shapes that were measured. Every arrival
 # before and after goes to a report.
 #
-# This version did not hold either: in run 29's second try, pins that got
-# no buffer moved by up to 41.5 ps, and the taps' spread grew from 17.2
-# to 31.8 ps and the tiles' from 39.7 to 69.2 ps. The cause is not found,
-# and setup.tcl gives the step no rounds.
+# An earlier version, on the trunk of runs 28 and 29 (runs of up to 144 um,
+# with the taps one buffer deep and the tiles' buffers on the shared trunk
+# nets), moved pins that it had not touched by up to 41.5 ps and spread the
+# taps more than it found them.
 
 # Clock arrival at a pin at SS, in ps
 proc trunk_arrival {pin} {
@@ -66,7 +62,7 @@ proc trunk_balance_pins {kind} {
 # rounds put in front of each pin as many more as its measured step
 # rounds its remaining lead to. A target that was fixed at the start
 # cannot drift up as pins are delayed.
-proc balance_trunk {report buffers step_ps max_rounds} {
+proc balance_trunk {report buffers step_ps max_rounds {tag ""}} {
   global block
   set out [open $report w]
   trunk_balance_table $out "before (SS, global route parasitics)"
@@ -103,7 +99,7 @@ proc balance_trunk {report buffers step_ps max_rounds} {
         for {set i 0} {$i < $count} {incr i} {
           insert_buffer -buffer_cell $buffer -net $net -load_pins [list $front] \
             -location [list [microns $x] [microns $y]] \
-            -buffer_name clock_balance_${kind}${t}_${round}_$i -net_name clock_balance_${kind}${t}_${round}_${i}_net
+            -buffer_name clock_balance_${tag}${kind}${t}_${round}_$i -net_name clock_balance_${tag}${kind}${t}_${round}_${i}_net
           set net [get_full_name [get_nets -of_objects [get_pins $front]]]
         }
         dict set added $measured [list $count $arrival]
@@ -117,7 +113,7 @@ proc balance_trunk {report buffers step_ps max_rounds} {
     # their routes
     set locked {}
     foreach inst [$block getInsts] {
-      if {[regexp {^clock_(trunk|tap|tile)_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      if {[regexp {^clock_(trunk|column|tap|tile|balance)_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
