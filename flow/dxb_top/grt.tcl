@@ -64,7 +64,7 @@ read_sdc_after_tree $sdc_func
 step trunk_balance_first
 source $block_dir/trunk_balance.tcl
 balance_trunk $out_dir/reports/5_1_grt_trunk_balance_first.txt $trunk_balance_buffer \
-  $trunk_balance_step $trunk_balance_rounds first_
+  $trunk_balance_step $trunk_balance_rounds_first first_
 read_sdc_after_tree $sdc_func
 
 # ----------------------------------------------------------------------------
@@ -106,7 +106,7 @@ read_func_sdc_after_tree
 # parasitics, and the touched nets are routed again incrementally
 step trunk_balance
 balance_trunk $out_dir/reports/5_1_grt_trunk_balance.txt $trunk_balance_buffer \
-  $trunk_balance_step $trunk_balance_rounds second_
+  $trunk_balance_step $trunk_balance_rounds_second second_
 read_func_sdc_after_tree
 check_placement -verbose
 

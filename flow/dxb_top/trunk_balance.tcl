@@ -113,7 +113,7 @@ proc balance_trunk {report buffers step_ps max_rounds {tag ""}} {
     # their routes
     set locked {}
     foreach inst [$block getInsts] {
-      if {[regexp {^clock_(trunk|column|tap|tile|balance)_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      if {[regexp {^clock_(trunk|column|tap|tile)_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
