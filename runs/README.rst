@@ -465,3 +465,25 @@ standard-cell area without taps.
      - 71,876
      - 12,613
      - ``peak_load_1.rst``
+   * - 44
+     - top
+     - clock tree and global route stages by ``make grt-top`` (12 threads) on run 43's scan database, trunk cut into runs of at most 36 um with taps four buffers deep: taps within 10 ps after a global route alone, but each full global route moved them again (the east half 27 ps early at the end), 1,058 hold buffers; not routed
+     - -90.5
+     - -6,116.3
+     - -47.9
+     - 0
+     - --
+     - 67,313
+     - 12,284
+     - ``peak_load_1.rst``
+   * - 45
+     - top
+     - run 44's global route stage with the trunk balance after both global routes: the first pass balanced the taps to 10.3 ps, the second spread them over 61.3 ps and stopped the stage in its last placement check (DPL-0033); no database
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - --
+     - ``peak_load_1.rst``

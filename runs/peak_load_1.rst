@@ -260,3 +260,87 @@ global route database is kept in the build folder. Next:
 - then the 3 um grid again, judged at global route on its clock
   figures, setup, hold and hold buffers against run 34's, before a
   detailed route.
+
+6 The top's clock trunk
+=======================
+
+The trunk of runs 23 to 43 (``flow/dxb_top/cts.tcl`` before commit
+2d420fa) splits at the strip's centre into one tap per column, with
+BUFx16f buffers up to 144 um apart. Routed alone on run 43's placement
+(``set_nets_to_route``, the flow's layers), its nets run straight on M4:
+``clock_trunk_0_7_net``, the split into the two halves, takes 289 um. In
+run 43's global route, among every other net, the same net's guides
+cover 463 um, 148 um of them on M2 and 87 um on M3, in steps that climb
+30 um north of the trunk's line and back. So the global route bends the
+trunk around the crossbar's congestion, the trunk's delay follows the
+bend, and every full global route bends it another way.
+
+The trunk is now cut into runs of at most ``trunk_segment`` um by
+repeaters, the same number on every branch of one level. Each tile's
+clock buffer stands on its column's net just above the tile, and each
+tap is ``trunk_tap_depth`` buffers deep behind that net. Four clock tree
+stages ran on run 43's scan database (commit c36a4ff with the trunk
+changed; 6, 6, 4 and 3 threads), and two of them were routed without
+repair by ``flow/dxb_top/clock_route_trial.tcl`` on the 3 um grid:
+
+======  =======  =====  ==========  ================  ==============  ============  ============
+Trial   Segment  Tap    Register    Tiles against     Clock tree      Taps' spread  Hold at FF
+        (um)     depth  mean at SS  the mean at       stage end:      at SS after   after global
+                                    SS / FF (ps)      setup / hold    global route  route
+                                                      (ps)
+======  =======  =====  ==========  ================  ==============  ============  ============
+A       24       2      977.8 ps    +42..+47 /        -15.8 / -15.9   9.9 ps        -21.9 ps
+                                    +53..+57
+B       24       4      1,035.9 ps  -18..-13 /        -28.0 / -43.6   9.4 ps        -40.4 ps
+                                    +20..+23
+C       36       4      934.3 ps    -19..-15 /        -12.2 / +2.0    --            --
+                                    +20..+22
+D       36       3      909.2 ps    +7..+10 /         -19.6 / +3.5    --            --
+                                    +32..+34
+run 43  144      2      796.9 ps    -13..+5 /         -1.3 / +5.0     77.4 ps       -54.8 ps
+                                    +23..+37
+======  =======  =====  ==========  ================  ==============  ============  ============
+
+The tiles' clocks (clk pin arrival plus the view's insertion delay) are
+given against the top's register mean at the end of the clock tree
+stage, on placement parasitics; trial A's tiles' buffers stood on the
+trunk's line, 36 um above their pins. The
+short runs hold the taps together after a global route (9.9 ps against
+77.4 ps on the same placement and grid), but each repeater adds about
+20 ps at SS to every register's clock. The port budgets count from the
+mean arrival, so the derated latency costs the port paths slack: 24 um
+ended the clock tree stage 16 ps (setup) and 46 ps (hold) worse than
+36 um. The flow takes 36 um and four buffers (trial C, commit f2076b6).
+Trial D's stage printed setup -1,490.8 ps after its port hold repair and
+-19.6 ps in its report: the buffers that ``repair_port_hold``
+(``flow/dxb_top/func_repair.tcl``) inserts have no parasitics until the
+next estimate, so the figures printed after it, and the setup room that
+the endpoint hold step reads in the global route stage, are not valid.
+That fault is not mended.
+
+Run 44 (``make grt-top TOP_THREADS=12``, commit f2076b6, run 43's
+database through the scan stage, whose inputs did not change) built the
+clock tree (the same figures as trial C) and the global route stage in
+43 minutes (run 43: 2 hours 19 minutes), with no overflow in either
+global route (1,205,908 um and 1,202,972 um). It ended at setup -90.5 ps
+(TNS -6,116.3 ps) at SS and hold -47.9 ps at FF, with 1,058 hold buffers
+from the resizer, 28 in port chains and 67,313 logic cells (run 34:
+-75.5 ps, -5.9 ps, 1,441 and 66,804; run 43: -194.4 ps, -66.3 ps, 5,977
+and 71,876). The trunk still moved with each route: after the first,
+columns 4 and 5 stood about 28 ps after the others at SS; after the
+second, the east half stood 27 ps before the west, and the worst hold
+path runs from ``u_xbar_fwd/u_in4`` into relay 4 of ``u_half0``, from
+the east half into the west.
+
+Run 45 (commit d36234e) put the trunk balance step back
+(``flow/dxb_top/trunk_balance.tcl``): buffers in front of each early
+tap's input and each early tile's clk pin, each of which hangs alone on
+its net, after the first global route and again after the one that
+follows the repair. After the first route its one round brought the
+taps from a spread of 32.7 ps to 10.3 ps and the tiles from 32.1 ps to
+7.4 ps. After the second, the taps stood over 49.6 ps. Its two rounds
+left them over 61.3 ps: tap 0, which got no buffer, moved by 14.2 ps,
+and tap 4, with three buffers in front of it, went from 684.1 ps to
+762.8 ps against a target of 711.0 ps. The second pass's buffers stood on the
+first pass's, which it had locked, and the stage stopped in its last
+placement check (DPL-0033), with no database.

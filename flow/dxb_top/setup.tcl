@@ -153,10 +153,9 @@ set min_clock_layer   M4
 set trunk_balance_buffer {tap BUFx4_ASAP7_75t_R tile BUFx12f_ASAP7_75t_R}
 set trunk_balance_step   18
 # Rounds of the step after the stage's first global route and after the
-# one that follows the repair. In run 45 a second round after the latter
-# put four buffers in front of tap 4 on a step that the first round had
-# measured short and left the taps spread over 61 ps, and its buffers
-# were not legalised (DPL-0033)
+# one that follows the repair. In run 45 two rounds after the latter left
+# the taps spread over 61 ps, tap 4 52 ps past its target with three
+# buffers, and their buffers were not legalised (DPL-0033)
 set trunk_balance_rounds_first  3
 set trunk_balance_rounds_second 1
 # The same groups on the routed database's extracted parasitics, balanced by
