@@ -313,10 +313,11 @@ ended the clock tree stage 16 ps (setup) and 46 ps (hold) worse than
 36 um. The flow takes 36 um and four buffers (trial C, commit f2076b6).
 Trial D's stage printed setup -1,490.8 ps after its port hold repair and
 -19.6 ps in its report: the buffers that ``repair_port_hold``
-(``flow/dxb_top/func_repair.tcl``) inserts have no parasitics until the
-next estimate, so the figures printed after it, and the setup room that
-the endpoint hold step reads in the global route stage, are not valid.
-That fault is not mended.
+(``flow/dxb_top/func_repair.tcl``) inserts get no new estimate of
+parasitics, and the worst setup printed after it is not valid (run 44:
+-1,756.1 ps, against -90.5 ps at the end of the stage). The endpoint hold
+step reads each endpoint's own setup room, which stayed between -28.0 ps
+and +25.6 ps in run 44. That fault is not mended.
 
 Run 44 (``make grt-top TOP_THREADS=12``, commit f2076b6, run 43's
 database through the scan stage, whose inputs did not change) built the
