@@ -487,3 +487,14 @@ standard-cell area without taps.
      - --
      - --
      - ``peak_load_1.rst``
+   * - 46
+     - top
+     - run 44's global route stage with the trunk balance after each global route, three rounds after the first and one after the second: taps within 10.3 ps before the repair, 690 hold buffers, hold -9.3 ps after the repair; the second pass left the taps over 36.4 ps and tile 4 78.1 ps early; not routed
+     - -75.1
+     - -3,537.8
+     - -19.7
+     - 0
+     - --
+     - 66,960
+     - 12,260
+     - ``peak_load_1.rst``

@@ -345,3 +345,37 @@ and tap 4, with three buffers in front of it, went from 684.1 ps to
 762.8 ps against a target of 711.0 ps. The second pass's buffers stood on the
 first pass's, which it had locked, and the stage stopped in its last
 placement check (DPL-0033), with no database.
+
+Run 46 (``make grt-top TOP_THREADS=12``, commit 89214ce, run 44's clock
+tree database) ran the global route stage with three rounds of the
+balance after the first global route and one after the second, in 46
+minutes, with no overflow (1,205,908 um and 1,198,546 um). The first
+pass repeated run 45's (one round, 12 buffers; taps over 10.3 ps, tiles
+over 7.4 ps). The repair then put in 690 hold buffers and 22 in port
+chains (run 44: 1,058 and 28), and left hold at -9.3 ps at FF. After the
+second global route the taps stood over 36.3 ps; the second pass's one
+round (8 buffers) left them over 36.4 ps: taps 0 and 1 and tile 4,
+which got no buffer, came 16 to 18 ps and 30 ps earlier. The stage ended
+at:
+
+=======================  ==============  ==============  ==============
+item                     run 34          run 44          run 46
+=======================  ==============  ==============  ==============
+setup, SS                -75.5 ps        -90.5 ps        -75.1 ps
+setup TNS, SS            -1,177.0 ps     -6,116.3 ps     -3,537.8 ps
+hold, FF                 -5.9 ps         -47.9 ps        -19.7 ps
+logic cells              66,804          67,313          66,960
+=======================  ==============  ==============  ==============
+
+The worst setup path is ``core4_cmd_valid`` into tile 4, whose clock the
+second pass left 78.1 ps before the top's register mean at SS (the
+tiles stand 31.0 ps to 78.1 ps before it). The worst hold path is a
+chain link from relay 1 of the response crossbar's second half into the
+scan input of ``u_xbar_fwd/u_half1/g_output[1].item_q[45]``. So the
+balance holds after a global route that the repair follows, and does
+not hold after the last one: its incremental route changes the shared
+trunk nets it measured. Run 46 is not routed; its database is kept in
+the build folder. Still to do: a trunk route that the stage's last
+global route keeps (or a balance on the routed parasitics in the ECO),
+then the detailed route, the ECO, the final stage and the whole
+sign-off with the IR drop at the peak load.
