@@ -498,3 +498,14 @@ standard-cell area without taps.
      - 66,960
      - 12,260
      - ``peak_load_1.rst``
+   * - 47
+     - top
+     - run 46's global route stage with no balance round after the second global route (by hand in a worktree, 12 threads): taps over 40.8 ps at the end, tiles 30.0 to 61.0 ps before the register mean at SS; not routed
+     - -61.0
+     - -2,566.0
+     - -14.6
+     - 0
+     - --
+     - 66,952
+     - 12,259
+     - ``peak_load_1.rst``

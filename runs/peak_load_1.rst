@@ -374,8 +374,20 @@ chain link from relay 1 of the response crossbar's second half into the
 scan input of ``u_xbar_fwd/u_half1/g_output[1].item_q[45]``. So the
 balance holds after a global route that the repair follows, and does
 not hold after the last one: its incremental route changes the shared
-trunk nets it measured. Run 46 is not routed; its database is kept in
-the build folder. Still to do: a trunk route that the stage's last
+trunk nets it measured.
+
+Run 47 (commit 7de04a8 with no round after the second global route, the
+global route stage run by hand in a worktree on run 44's clock tree
+database, 12 threads, 41 minutes) repeated run 46 up to the end of the
+repair. Its second global route (1,202,441 um; run 46's, from the same
+database, 1,198,546 um) left the taps over 40.8 ps at SS, and the stage
+ended at setup -61.0 ps (TNS -2,566.0 ps) and hold -14.6 ps at FF, with
+66,952 logic cells. Its worst setup path is ``slc5_rsp_data[71]`` into
+``u_xbar_rsp/u_in5/head_pending[1]``, and the tiles stand 30.0 ps to
+61.0 ps before the register mean at SS (tile 5 earliest). The flow now
+has no round after the second global route (commit of this record), and
+run 47's database is the top's current global route database. Runs 46
+and 47 are not routed. Still to do: a trunk route that the stage's last
 global route keeps (or a balance on the routed parasitics in the ECO),
 then the detailed route, the ECO, the final stage and the whole
 sign-off with the IR drop at the peak load.

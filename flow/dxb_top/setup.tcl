@@ -153,11 +153,14 @@ set min_clock_layer   M4
 set trunk_balance_buffer {tap BUFx4_ASAP7_75t_R tile BUFx12f_ASAP7_75t_R}
 set trunk_balance_step   18
 # Rounds of the step after the stage's first global route and after the
-# one that follows the repair. In run 45 two rounds after the latter left
-# the taps spread over 61 ps, tap 4 52 ps past its target with three
-# buffers, and their buffers were not legalised (DPL-0033)
+# one that follows the repair. After the latter, the step's incremental
+# route moves the shared trunk nets that it measured: in run 45 two rounds
+# left the taps spread over 61 ps, in run 46 one round left them over
+# 36 ps with tile 4 78 ps before the register mean, and the stage ended at
+# setup -75.1 ps and hold -19.7 ps; run 47, with none, at -61.0 ps and
+# -14.6 ps (runs record of the peak load, section 6)
 set trunk_balance_rounds_first  3
-set trunk_balance_rounds_second 1
+set trunk_balance_rounds_second 0
 # The same groups on the routed database's extracted parasitics, balanced by
 # flavour in the ECO (eco_util.tcl) to within this tolerance (ps at SS)
 set eco_clock_groups [dict create \
