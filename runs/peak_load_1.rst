@@ -380,7 +380,8 @@ Run 47 (commit 7de04a8 with no round after the second global route, the
 global route stage run by hand in a worktree on run 44's clock tree
 database, 12 threads, 41 minutes) repeated run 46 up to the end of the
 repair. Its second global route (1,202,441 um; run 46's, from the same
-database, 1,198,546 um) left the taps over 40.8 ps at SS, and the stage
+database at the same thread count, 1,198,546 um, so the stage does not
+repeat exactly) left the taps over 40.8 ps at SS, and the stage
 ended at setup -61.0 ps (TNS -2,566.0 ps) and hold -14.6 ps at FF, with
 66,952 logic cells. Its worst setup path is ``slc5_rsp_data[71]`` into
 ``u_xbar_rsp/u_in5/head_pending[1]``, and the tiles stand 30.0 ps to
