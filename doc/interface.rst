@@ -485,8 +485,8 @@ destinations, tags, epochs, the ``first_word`` and ``count_m1`` fields of write
 address flits, the ``cmd_id``, ``first`` and ``last`` fields of reference
 words, valid bits, pointers and credits keep their function, so traffic runs
 at full rate with correct ordering, burst framing and flow control. A read
-goes to the slice of the line address that it carries. Data are correct again for
-transfers that enter the block after ``cg_open`` is cleared.
+may go to any slice. Data are correct again for transfers that enter the
+block after ``cg_open`` is cleared.
 
 6 Clocks, resets and modes
 ==========================
@@ -545,8 +545,9 @@ the base tables to 0.
 A reset of ``presetn`` alone resets the APB slave. An access in progress is
 dropped on the APB side, and ``apb_pready`` may still be raised for it in the
 first 3 ``pclk`` cycles after ``presetn`` falls. A request is raised at the
-``pclk`` edge that ends the setup phase, also in the first 2 ``pclk`` edges
-after ``presetn`` falls. If its request had already been raised, the core
+``pclk`` edge that ends the setup phase, or at the next edge for an access of
+6 cycles, if ``apb_psel`` is high at that edge, also in the first 2 ``pclk``
+edges after ``presetn`` falls. If its request had already been raised, the core
 domain acts on it exactly once. Otherwise it never reaches the core domain.
 The block accepts a new access once the APB side has seen the core domain
 finish the old one.
