@@ -9,7 +9,10 @@ FLOW_LIB := flow/lib
 export FLOW_HOME THREADS
 
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No target is intermediate, so no stamp or output is deleted. With
+# .SECONDARY: in its place, GNU make 4.4 remade the top's synthesis after the
+# tile views' stamp ran, although every input was older.
+.NOTINTERMEDIATE:
 .PHONY: FORCE synth-tile floorplan-tile place-tile image-tile check-tile early-tile \
   cts-tile grt-tile route-tile eco-tile final-tile views-tile tile
 
