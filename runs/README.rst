@@ -509,3 +509,25 @@ standard-cell area without taps.
      - 66,952
      - 12,259
      - ``peak_load_1.rst``
+   * - 48
+     - top
+     - run 47's database routed (14 threads, no violation), flavour ECO (355 cells, taps within 6.8 ps, tiles within 7.5 ps), final stage and GDS; sign-off in part: IR at the peak load passes (VDD 1.335%, VSS 1.281%, 201.3 mW), slack open
+     - -9.0
+     - -93.4
+     - -7.4
+     - 0
+     - 0 (router)
+     - 66,952
+     - 12,259
+     - ``peak_load_1.rst``
+   * - 49
+     - top
+     - buffer ECO on run 48 (6 threads): 5 slew and 2 hold buffers, hold +4.6 ps before routing; detailed route met DRT-1231 on an untouched scan enable pin, ended unfinished
+     - -9.8
+     - --
+     - +4.6
+     - --
+     - --
+     - --
+     - --
+     - ``peak_load_1.rst``

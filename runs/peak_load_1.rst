@@ -392,3 +392,81 @@ and 47 are not routed. Still to do: a trunk route that the stage's last
 global route keeps (or a balance on the routed parasitics in the ECO),
 then the detailed route, the ECO, the final stage and the whole
 sign-off with the IR drop at the peak load.
+
+7 Top run 48: routed under the peak load
+========================================
+
+Run 48 routed run 47's global route database (``flow/dxb_top/route.tcl``
+on 14 threads, commit 91c788c's flow, started by hand at 03:56 since
+``make route-top`` remade the top's synthesis first; commit 6ff93e1 mends
+that). The detailed route ended at 05:45 (1 hour 47 minutes, 27.1 GB at
+its peak) with no violation, 933,451 um of wire. ``make eco-top
+final-top gds-top`` (14 threads) followed: the flavour ECO changed 355
+cells and added, removed or moved none, and its clock balance (13 swaps
+to faster flavours) brought the trunk's taps from 676.5 to 709.8 ps to
+676.5 to 683.3 ps at SS, and the tiles' clock pins from 604.7 to 627.3 ps
+to 604.7 to 612.2 ps. The ECO's setup repair took setup from -55.5 to
+-14.2 ps, and its hold repair hold from -11.7 to -7.4 ps, against its own
+budgets. The final stage read setup -9.8 ps (TNS -112.5 ps) at SS and
+hold -7.4 ps at FF; the tiles stand 10.8 to 18.3 ps before the top's
+register mean at SS and 17.1 to 21.4 ps after it at FF. The GDS holds the
+eight tiles of run 42.
+
+``signoff run signoff/dxb_top.toml --only
+slack,electrical,corners,parasitics,placement,macros,grid,power,ir -j 8
+--out build/so48`` ran from 06:28 to 07:05 on the pending list of commit
+91c788c. The verdict line was ``SIGNOFF FAIL dxb_top (not signed off): 7
+passed; failed: ir; open: slack``; ``ir`` failed only on its pending row,
+under which nothing failed any more, and the row is removed.
+
+===========  ======  ==========================================================
+check        result  items
+===========  ======  ==========================================================
+placement    pass    4 of 4
+grid         pass    7 of 7
+macros       pass    7 of 7
+power        pass    201.3 mW on ``test=virus`` (``mixed``), func, TT, each
+                     tile counted at 15.17 mW of its own run 42
+parasitics   pass    3 of 3
+electrical   pass    13 of 13, worst slew 303.4 ps against 320 ps at SS
+corners      pass    11 of 11
+slack        open    27 of 30: setup func SS -9.0 ps on 24 of 34,400
+                     endpoints (93.4 ps in all), worst ``core5_cmd_valid``
+                     into tile 5; hold func and shift FF -7.4 ps on 39
+                     endpoints (89.3 ps in all), worst the scan link from
+                     ``u_xbar_fwd/u_half0/g_output[2].item_q[2]`` into
+                     ``u_xbar_rsp/u_half0/g_output[2].item_q[48]``; TT hold
+                     +3.9 ps
+ir           pass    VDD 1.335% (9.35 mV) at a relay's clock buffer of the
+                     response crossbar (264.4, 173.6 um); VSS 1.281%
+                     (8.96 mV) at (335.7, 166.9 um); limit 1.9%
+===========  ======  ==========================================================
+
+``make ir-sum`` on that run and tile run 42's sign-off (``mixed``) passes
+at 1.335% (the top's own cells, VDD) against 2.4%; the tile instances
+read 0.788% to 1.274% on VDD and 0.648% to 1.263% on VSS. The maps at
+1.25 times the power are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``, and
+the routed picture is ``doc/dxb_top_routed.png``. The grid trial of
+section 4 estimated about 1.25% for VDD with this grid.
+
+The setup misses are core command and write inputs into the tiles: the
+tiles' clock pins stand before the top's register mean, from which the
+input budgets count. The hold misses are scan links whose capture clock
+comes 86 ps after the launch; each needs a delay buffer, which the
+flavour ECO cannot add.
+
+Not run on run 48: the ``reads`` and ``writes`` vectors at the top, the
+timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``),
+``drc``, ``lvs``, ``antenna``, ``routing``, the function and logic
+checks, ``levels``, flat timing and the scan shift check.
+
+Run 49 ran the buffer ECO (``flow/lib/eco_route.tcl``, 6 threads, the
+stage's 5 ps hold margin, output outside the build chain) on run 48's
+flavour-ECO database beside the sign-off run. It inserted 5 slew and 2
+hold buffers (hold -7.4 to +4.6 ps before routing, setup -9.8 ps
+unchanged), with 312 new or resized cells and no other cell moved, and
+destroyed the wires of 308 of the 620 touched nets. Its detailed route
+met DRT-1231 on the scan enable pin of
+``u_xbar_fwd/u_half0/g_relay[3].u_relay/g_entry[0].data_q[38]``, which
+no change touched; in its second attempt the first pass ended with
+3,943 violations. It was ended at this record's commit, unfinished.
