@@ -2205,6 +2205,7 @@ package dxb_tb_bench_pkg;
       picture edge_pic;
       picture tall;
       picture wide;
+      picture last_col;
       picture unready;
       picture stream[NPORT];
       longint base_reads;
@@ -2229,6 +2230,8 @@ package dxb_tb_bench_pkg;
       table_write(tall, 8'b0011_0000, 2);
       wide = new_picture(3, 3, 2039, 255, -1);
       table_write(wide, 8'b1100_0000, 3);
+      last_col = new_picture(5, 0, 2047, 255, -1);
+      table_write(last_col, 8'b1111_1111, 5);
       unready = new_picture(4, 31, 7, 0, 7);
       table_write(unready, 8'b0000_0001, 4);
       wait_idle(3000);
@@ -2360,6 +2363,15 @@ package dxb_tb_bench_pkg;
       void'(queue_fetch(6, 3, 2040, 0, 8, 4, 0));
       void'(queue_fetch(6, 3, 2047, 3, 1, 1, 0));
       void'(queue_fetch(7, 3, 2032, 1, 8, 3, 0));
+      wait_idle(10000);
+
+      // columns past word 2047 on every port: x + c reaches 2048 to 2054,
+      // beyond the 11 bits of x, and clamps to the last word column 2047
+      release_now(1, last_col, 0);
+      for (int t = 0; t < NPORT; t++) begin
+        void'(queue_fetch(t, 5, 2047, 0, 8, 2, 0));
+        void'(queue_fetch(t, 5, 2041 + t % 7, 0, 8, 1, 0));
+      end
       wait_idle(10000);
     endtask
 
