@@ -37,11 +37,11 @@ finish_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, mutants, coverage and faults at both levels
 # ----------------------------------------------------------------------------
 
-start_step tile-function signoff run signoff/dxb_tile.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff/tile-function
-start_step top-function  signoff run signoff/dxb_top.toml  --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff/top-function
+start_step tile-function signoff run signoff/dxb_tile.toml --only lock,design,bench,mutants,coverage,faults -j 4 --out build/ci/signoff/tile-function
+start_step top-function  signoff run signoff/dxb_top.toml  --only lock,design,bench,mutants,coverage,faults -j 4 --out build/ci/signoff/top-function
 
 # ----------------------------------------------------------------------------
 # Tile flow through placement and its checks, the scan shift simulation of

@@ -125,3 +125,13 @@ reason = "the tile has no clock or reset bypass of its own; test mode acts in th
 [power]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
+
+# ----------------------------------------------------------------------------
+# Faults that the bench must catch
+# ----------------------------------------------------------------------------
+
+# One-line RTL faults that once passed every test, each planted in a copy of
+# the project; the bench run named must fail on it
+[[fault]]
+patch = "tests/faults/agen_r4_addr_70.patch"
+fails = "bench:run/test=limits"

@@ -160,3 +160,13 @@ reason = "scan lockup latches (DLLx1) where each of the 16 chains enters and lea
 [power]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
+
+# ----------------------------------------------------------------------------
+# Faults that the bench must catch
+# ----------------------------------------------------------------------------
+
+# One-line RTL faults that once passed every test, each planted in a copy of
+# the project; the bench run named must fail on it
+[[fault]]
+patch = "tests/faults/agen_r4_addr_70.patch"
+fails = "bench:run/test=limits"
